@@ -108,3 +108,267 @@ A level word holds the levels of four zone columns 4g to 4g+3 of one zone row
 the six column groups 4S-1 to 4S+4 of every zone row, at address 6y + (g - 4S
 + 1), 216 words in each level buffer. Groups -1 and 16 lie outside the panel,
 are never written and read as level 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - level
+     - contents
+   * - link interface
+     - spine, north head
+     - 64-bit valid/ready input, 8-entry input FIFO, packet decoder with the
+       holds of the interface document, response port
+   * - configuration registers
+     - spine, north head
+     - ID, STATUS, ERROR, BIST_FAIL, BIST_CYCLES and BIST_CTRL
+   * - stripe sequencer
+     - spine, south head
+     - strobe input registers, transfer by rank, credit counters, commit and
+       swap decision, ``st_ready``
+   * - field return
+     - spine, south head
+     - stall input register, one return register and skid FIFO for each
+       stream, output registers
+   * - BIST controller
+     - spine, north head
+     - March C- engine over eight data backgrounds, drain and enable sequence,
+       status and fail flags
+   * - reset and clock
+     - spine
+     - reset synchronizer, reset pipeline, scan clock mux
+   * - request FIFO
+     - stripe
+     - four entries of frame, line, swap and pixel marks, credit return
+   * - level ingest
+     - stripe
+     - line and column counters, 4 x 4 window in flops, prefetched next
+       column, a second window set for the first window of the next line
+   * - zone-level store
+     - stripe
+     - two fakeram_256x64, one level set each, 216 words used
+   * - kernel store
+     - stripe
+     - six fakeram_256x128 holding 24 kernels, write staging register
+   * - kernel address and arbiter
+     - stripe
+     - tile lookup for the 16 window zones, read rounds, macro addresses, A
+       and B field selects, kernel write priority
+   * - kernel read
+     - stripe
+     - six-way field select into two A and B register sets
+   * - tap lanes
+     - stripe
+     - LANES lanes, each a blend and a 12 x 8 multiply
+   * - adder tree
+     - stripe
+     - sum of the lanes, split at the pixel boundary into two sums, round,
+       shift and saturate to 14 bits
+   * - field output
+     - stripe
+     - output register and ``fo_hold`` input register
+   * - stripe configuration
+     - stripe
+     - shadow and active tile tables and shift, table rule checks
+
+LANES is set in the common package. The RTL is correct for 8, 9 and 10 lanes.
+At 9 and 10 lanes a lane cycle holds taps of two pixels, so the two A and B
+register sets serve alternate pixels and the adder tree closes two sums.
+
+Pipeline and latency
+--------------------
+
+A pixel strobe passes the stages below. The count holds for 8 lanes, and 9
+and 10 lanes add one cycle in the adder tree because a pixel then spans up to
+three lane cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - stage
+     - where
+     - cycles
+   * - strobe input register
+     - spine, south head
+     - 1
+   * - distribution to the stripe input register
+     - spine trunk
+     - 1
+   * - request FIFO
+     - stripe
+     - 1
+   * - window select, sub-pixel position
+     - stripe
+     - 1
+   * - tile lookup and arbiter
+     - stripe
+     - 1
+   * - macro address register
+     - stripe, pin channel
+     - 1
+   * - macro read, field select, A and B registers
+     - stripe
+     - 1
+   * - blend
+     - tap lane
+     - 1
+   * - level multiply
+     - tap lane
+     - 2
+   * - adder tree and accumulation
+     - stripe
+     - 3
+   * - round, shift, saturate, output register
+     - stripe
+     - 1
+   * - return register
+     - spine, south head
+     - 1
+   * - output register
+     - spine, south head
+     - 1
+   * - total
+     -
+     - 16
+
+The limit is 20 cycles, so a pixel may wait at most four cycles in the request
+FIFO. ``st_ready`` is therefore a credit count in the south head rather than
+a FIFO level. A stripe returns a credit as each strobe leaves its request
+FIFO, and the spine admits a strobe only while every stripe has a credit. With
+the round trip of the credit (stripe output register, spine input register
+and counter, ``st_ready`` register) and one pixel taken every 16/LANES cycles,
+the count bounds the wait in the FIFO and still lets the source reach the
+peak rate.
+
+Stall
+~~~~~
+
+``fs_stall`` is registered at the south pins, because it has 350 ps less
+uncertainty to its first flop. The output registers hold from the next edge.
+The registered stall is sent to the four stripes as ``fo_hold``, which each
+stripe registers at its input. A stripe then stops every stage after its
+kernel read registers, and its output register presents each word for exactly
+one cycle. The field return takes the words still in flight: the word in its
+return register and at most two more from each stripe. A skid FIFO of four
+entries for each stream therefore loses no word.
+
+A macro read cannot be frozen, since the macro drives its read data for one
+cycle only. While a pixel cannot move into the kernel read registers, because
+of a hold, a bank conflict or a busy register set, the macro address registers
+keep their address and the macros read the same word again in every cycle. The
+read registers take the data only in a cycle where it belongs to the address
+held, so a read is never lost and no register set is needed for the stall.
+
+Windows
+~~~~~~~
+
+The window moves by one zone column every 60 pixels. The next column is
+prefetched from the front level buffer, one word a zone row, while the current
+column is in use. The first window of the next line is loaded into the second
+window set during the current line, and the two sets swap when the line mark
+leaves the request FIFO. A line mark leaves only when that set is loaded, so a
+line strobe costs no cycle unless the line was shorter than the load. At a
+frame mark the level buffers swap if the spine decided so, the shadow tables
+become active, and the first window of the frame is loaded before the mark
+returns its credit. The spine admits no strobe after a frame strobe until
+every stripe has returned that credit, so the first pixel of a frame meets the
+latency limit.
+
+Level sets and configuration during video
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine decides at each frame strobe whether the stripes swap their level
+buffers, from whether a COMMIT has been decoded, and sends the decision with
+the frame mark. All four stripes therefore swap at the same mark even when a
+kernel write delays one of them by a few cycles. Level, table and commit
+packets after the commit wait at the decoder until every stripe has swapped,
+so no level word lands in the buffer that is about to become the front one.
+Kernel writes are not buffered and take the macro ahead of a read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``core_clk``
+     - ``clk``
+     - 1.000 ns
+     - function and BIST
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10.0 ns
+     - scan shift, asynchronous to ``core_clk``
+
+A clock mux wrapper in the spine selects ``scan_clk`` when ``tst_mode`` is 1
+and feeds every register and macro, the stripes through their ``clk`` port. In
+each stripe the clock on ``clk`` is named ``core_clk`` in the function and
+BIST modes and ``scan_clk`` in shift mode. Uncertainty is 30 ps for setup and 8
+ps for hold in every mode, with 5% OCV on cells and nets and 10% on the
+fakeram macros, whose only view is typical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - mode
+     - case analysis
+     - clock
+   * - ``func``
+     - ``tst_mode`` 0, ``tst_scan_en`` 0, BIST enable 0
+     - ``core_clk``
+   * - ``bist``
+     - ``tst_mode`` 0, ``tst_scan_en`` 0
+     - ``core_clk``
+   * - ``shift``
+     - ``tst_mode`` 1, ``tst_scan_en`` 1
+     - ``scan_clk``
+
+The BIST enable is a spine register that drives each stripe's ``bist_en``
+port. In ``func`` it is held at 0 by case analysis, on that port in the stripe
+and on the register's output at the top. In ``bist`` it is free, so the BIST
+multiplexers' select and both of their legs are timed at 1.0 GHz. The enable is
+registered again at each stripe's input and in each macro wrapper, and the
+controller waits 4 cycles after every change of the enable before its first
+operation.
+
+``rst_n`` is asynchronous at the top. It is synchronized in the spine and
+reaches every register as a synchronous reset, through a register stage in
+the spine and another at each stripe's input. Every flop is rising-edge with a
+synchronous reset, and there is no latch. The minimum reset length, 8 cycles,
+is derived in the interface document (section Reset).
+
+BIST
+----
+
+The BIST controller broadcasts operation, address and data background to the
+four stripes. Each stripe registers the command at its input and again in
+each macro wrapper, which holds a 2:1 multiplexer on every macro input and a
+comparator on the read data. The comparator's XOR gates are the only extra
+load on the read data pins, and they sit in the pin channel. Each macro has a
+sticky fail flag.
+
+March C- is 10 operations an address, 2,560 cycles for 256 addresses. The
+eight data backgrounds of the interface document take 20,480 cycles, and the
+drain, the enable pipeline and the compare latency add under 100, well inside
+the limit of 40,000 cycles.
+
+Scan
+----
+
+Scan uses SDFH flops swapped in after synthesis, 12 chains in each stripe and
+4 in the spine, stitched by location and balanced within 10% at each level.
+All 52 chains reach the north pins. Clock gates are ICG wrappers with the test
+enable on ``scan_en``, so every clock runs in shift mode. ASAP7's SDFH has
+only an inverted output, so the chains invert at each flop, which the shift
+simulation allows for.

@@ -10,6 +10,9 @@ package lsf_pkg;
   localparam int SUM_BITS = 24;
   localparam int TAPS = 16;
 
+  // kernel read register sets, two when a lane cycle can hold taps of two pixels
+  localparam int READ_SETS = (TAPS % LANES == 0) ? 1 : 2;
+
   localparam int STRIPE_COLUMNS = 960;
   localparam int PANEL_LINES = 2160;
   localparam int ZONE_PIXELS = 60;
@@ -21,6 +24,9 @@ package lsf_pkg;
   localparam int KERNEL_MACROS = 6;
   localparam int LEVEL_MACROS = 2;
   localparam int MACROS = KERNEL_MACROS + LEVEL_MACROS;
+
+  // strobe credits per stripe, which the request FIFO must hold
+  localparam int CREDITS = 4;
 
   localparam int SCAN_CHAINS_STRIPE = 12;
   localparam int SCAN_CHAINS_SPINE = 4;

@@ -1,0 +1,117 @@
+Larch-LSF design review
+=======================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix taken into the specification, and the bench run or flow run that covers
+it. The bench runs are named by their plusargs. Rows R8 to R12 come from a
+second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - At 8 lanes a stripe takes a pixel every 2 cycles, but ``st_ready`` fell
+       only when the request FIFO was nearly full. Strobes every cycle queue,
+       so the sixth word left after 21 cycles and one admitted near the full
+       mark after about 40.
+     - high
+     - ``st_ready`` is a credit count in the south head, and the FIFO fills
+       only behind a conflict or a stall.
+     - ``test=workload``, with the source strobing whenever ``st_ready``
+       allows and the 20-cycle limit asserted on every word
+   * - R2
+     - A line strobe reloaded the single window while about 14 pixels of the
+       line were still queued, so they used the next line's levels, and the
+       reload delayed the next pixel to about 25 cycles. The frame strobe did
+       the same.
+     - high
+     - Line and frame strobes are marks in the request FIFO, and a second
+       window set holds the first window of the next line.
+     - ``test=boundaries``, a line strobe right after a line's last pixel
+       and a pixel strobe right after each line and frame strobe
+   * - R3
+     - On ``fo_hold`` the stripe froze with a kernel read in flight, and the
+       read registers loaded X on release.
+     - medium
+     - The macro address registers hold their address with the enable on,
+       so the macro reads the same word again until the read registers take
+       it. The field return's skid FIFO takes the words in flight.
+     - ``test=stall``, the stall raised in every phase with the macro model
+       driving X after a cycle without enable
+   * - R4
+     - At 10 lanes one lane cycle holds taps of two pixels, so one register
+       set and one sum cannot serve both.
+     - medium
+     - Two A and B register sets for alternate pixels, two sums in the tree,
+       and a latency row that grows with LANES.
+     - the same bench at LANES 9 and 10, ``make bench-lanes``
+   * - R5
+     - Case analysis held the BIST enable in both ``func`` and ``bist``, so
+       its net to the multiplexer selects was timed in no mode, and a far
+       macro could miss the first write.
+     - medium
+     - The enable is free in ``bist``, registered at the stripe input and in
+       each macro wrapper, and the controller waits 4 cycles after a change.
+     - ``bist`` mode timing at both levels, and ``test=bist``, which enters
+       BIST in mid-traffic and then reloads and uses the kernels
+   * - R6
+     - An illegal tile table put four kernels of one window in one macro
+       while the arbiter held a pixel one cycle. Tables rewritten entry by
+       entry pass through such states.
+     - medium
+     - Shadow tables take effect at a committed frame strobe, an illegal
+       table sets an error bit, and the arbiter reads in up to four rounds.
+     - ``test=config``, an illegal table and table writes during video
+   * - R7
+     - The macros draw 144 mW, about 1.7 W/mm2 over the die, and the top drop
+       would exceed a 1.5% share over the kernel blocks.
+     - medium
+     - The 2% drop is split as 0.4% in the stripe and 1.6% at the top, with
+       modelled bumps no more than 40 um apart.
+     - an early top-level IR run, then the sign-off IR check at both levels
+   * - R8
+     - The level buffer swap was not ordered with the level link. Words of
+       frame N+1 still in the link FIFO at the frame strobe landed in the
+       other buffer, and words for N+2 sent during a stall overwrote N+1
+       before it was shown.
+     - high
+     - A COMMIT packet ends each level set. The spine decides the swap at the
+       frame strobe and sends it with the frame mark, and holds later level,
+       table and commit packets until every stripe has swapped.
+     - ``test=config``, a frame with no commit and level writes during video
+   * - R9
+     - A stall let the read in flight overwrite taps that the lanes had not
+       used, when the stall met a change of sub-pixel position.
+     - medium
+     - Reads are repeated while the pixel waits (fix of R3), so the read
+       registers are written only when their set is free.
+     - ``test=stall``, the stall swept over every phase across position
+       changes
+   * - R10
+     - No rule said which field words transfer around a stall, so a
+       receiver could miss one word and take another twice.
+     - medium
+     - A field word transfers in a cycle where ``fs_valid`` is high and
+       ``fs_stall`` was low in the previous cycle.
+     - ``test=stall``, each word checked to transfer exactly once
+   * - R11
+     - Line and frame strobes had no transfer rule of their own, and it was
+       open whether a frame strobe starts line 0.
+     - medium
+     - The three strobes share ``st_ready``, one transfers a cycle by rank,
+       each is counted as a credit, and a frame strobe alone starts line 0.
+     - ``test=boundaries``
+   * - R12
+     - The first pixel after a frame strobe waited for the first window and
+       exceeded 20 cycles.
+     - medium
+     - After a frame strobe ``st_ready`` stays low until every stripe has
+       loaded its first window.
+     - ``test=boundaries``, a pixel strobe in the cycle after a frame strobe
