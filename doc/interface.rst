@@ -229,9 +229,10 @@ A COMMIT packet marks the levels and tables written so far as complete. The
 first frame strobe that transfers after the COMMIT has been decoded swaps the
 level buffers and copies the shadow tables and shift into the active ones, in
 all four stripes at the same frame mark. A frame strobe with no commit pending
-swaps nothing: the frame reuses the front buffer and the active tables. Zones
-that were not written since the last swap keep the levels of the set before
-it. A COMMIT is decoded within 12 cycles of its transfer if no earlier word is
+swaps nothing: the frame reuses the front buffer and the active tables. The
+two buffers are not copied into each other, so a zone that was not written
+since the last swap keeps the level that its buffer held before, which is the
+level of the set committed two swaps earlier (undefined if there was none). A COMMIT is decoded within 12 cycles of its transfer if no earlier word is
 held, and a READ response that follows a COMMIT shows that it was decoded.
 
 Reset clears every table entry and the shift to 0. Level and kernel contents
@@ -276,8 +277,9 @@ the first frame strobe after reset uses line 0.
 
 - in reset and for at most 16 cycles after the reset ends;
 - while a stripe has no credit (below);
-- from the cycle after a frame strobe transfers until every stripe has loaded
-  the first window of the frame;
+- from the cycle after a frame or line strobe transfers until every stripe
+  has returned all its credits, that is, has loaded the first window of the
+  frame or line;
 - while BIST is busy, and while the pipeline drains before it.
 
 The spine holds a credit count for each stripe, and a stripe returns a credit

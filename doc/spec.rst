@@ -84,7 +84,10 @@ entries whose C differs by 0 or 1, and at least 4 zone columns between two
 changes of C (a change at x means C(x) differs from C(x-1)). A legal row table
 has adjacent entries whose R differs by 0 or 1 and at least 4 zone rows between
 two changes. With legal tables a window sees at most two tile columns and two
-tile rows. Illegal tables give the same function as written above; they cost
+tile rows. A stripe checks its active tables over the zone columns it uses,
+16S-2 to 16S+17, counting only changes between two columns of that range, and
+over every zone row. Both kernels a and b of every window zone are read,
+whatever the weight. Illegal tables give the same function as written above; they cost
 read cycles and set an error bit.
 
 Kernel storage
@@ -277,7 +280,9 @@ frame mark the level buffers swap if the spine decided so, the shadow tables
 become active, and the first window of the frame is loaded before the mark
 returns its credit. The spine admits no strobe after a frame strobe until
 every stripe has returned that credit, so the first pixel of a frame meets the
-latency limit.
+latency limit. The same holds after a line strobe, which matters when a line
+carries fewer pixels than the load of the next window takes, as in vertical
+blanking.
 
 Level sets and configuration during video
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,7 +39,7 @@ module lsf_stripe_sequencer
   logic [3:0] px_ready_q;
   logic [3:0] credit [4];
   logic [3:0] credit_after [4];
-  logic frame_wait;
+  logic mark_wait;
 
   logic transfer;
   logic transfer_frame;
@@ -48,7 +48,7 @@ module lsf_stripe_sequencer
   logic all_have_credit;
   logic credits_full_next;
   logic credits_full;
-  logic frame_block;
+  logic mark_block;
   logic ready_next;
 
   // strobe input registers
@@ -131,16 +131,16 @@ module lsf_stripe_sequencer
     end
   end
 
-  // level set swap
+  // wait for window loads after frame and line marks, and level set swap
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      frame_wait <= 1'b0;
+      mark_wait <= 1'b0;
       swap_busy <= 1'b0;
-    end else if (transfer_frame) begin
-      frame_wait <= 1'b1;
-      swap_busy <= commit_pending;
-    end else if (frame_wait && credits_full_next) begin
-      frame_wait <= 1'b0;
+    end else if (transfer_frame || transfer_line) begin
+      mark_wait <= 1'b1;
+      swap_busy <= transfer_frame && commit_pending;
+    end else if (mark_wait && credits_full_next) begin
+      mark_wait <= 1'b0;
       swap_busy <= 1'b0;
     end
   end
@@ -155,10 +155,13 @@ module lsf_stripe_sequencer
     end
   end
 
-  // st_frame also feeds st_ready's D input: st_ready must be low in the
-  // cycle after a frame strobe transfers, before its input register shows it.
-  assign frame_block = transfer_frame || (frame_wait && !credits_full_next) || (st_ready && st_frame);
-  assign ready_next = enable && !admit_stop && all_have_credit && !frame_block;
+  // A frame or line mark leaves the request FIFO only once its window is
+  // loaded, so a pixel admitted behind it would miss the latency limit. st_ready
+  // stays low until every stripe has returned all credits. st_frame and st_line
+  // also feed st_ready's D input, because st_ready must be low in the cycle
+  // after such a strobe transfers, before its input register shows it.
+  assign mark_block = transfer_frame || transfer_line || (mark_wait && !credits_full_next) || (st_ready && (st_frame || st_line));
+  assign ready_next = enable && !admit_stop && all_have_credit && !mark_block;
 
   always_ff @(posedge clk) begin
     if (!pin_reset_n) begin

@@ -1,0 +1,145 @@
+module lsf_kernel_macro (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         func_ce,
+  input  logic         func_we,
+  input  logic [7:0]   func_addr,
+  input  logic [127:0] func_wd,
+  input  logic         bist_en,
+  input  logic         bist_valid,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_addr,
+  input  logic [2:0]   bist_bg,
+  input  logic         bist_inv,
+  input  logic         bist_clear,
+  output logic [127:0] rd_data,
+  output logic         fail
+);
+
+  localparam int WIDTH = 128;
+
+  function automatic logic [WIDTH-1:0] background(input logic [2:0] bg, input logic inv);
+    logic [WIDTH-1:0] pattern;
+    for (int i = 0; i < WIDTH; i++) begin
+      pattern[i] = (bg != 3'd0) && i[5'(bg) - 5'd1];
+    end
+    return pattern ^ {WIDTH{inv}};
+  endfunction
+
+  // functional pin registers
+  logic             func_ce_q;
+  logic             func_we_q;
+  logic [7:0]       func_addr_q;
+  logic [WIDTH-1:0] func_wd_q;
+  logic             write_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      func_ce_q <= 1'b0;
+      func_we_q <= 1'b0;
+      func_addr_q <= '0;
+    end else begin
+      func_ce_q <= func_ce;
+      func_we_q <= func_we;
+      func_addr_q <= func_addr;
+    end
+  end
+
+  // write data clocks only for a kernel write
+  lsf_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(func_we),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    func_wd_q <= func_wd;
+  end
+
+  // bist pin registers
+  logic             bist_en_q;
+  logic             bist_valid_q;
+  logic             bist_write_q;
+  logic [7:0]       bist_addr_q;
+  logic [WIDTH-1:0] bist_wd_q;
+  logic             bist_clear_q;
+  logic             compare_q;
+  logic [2:0]       compare_bg_q;
+  logic             compare_inv_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      bist_valid_q <= 1'b0;
+      bist_write_q <= 1'b0;
+      bist_addr_q <= '0;
+      bist_wd_q <= '0;
+      bist_clear_q <= 1'b0;
+      compare_q <= 1'b0;
+      compare_bg_q <= '0;
+      compare_inv_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_valid_q <= bist_valid;
+      bist_write_q <= bist_write;
+      bist_addr_q <= bist_addr;
+      bist_wd_q <= background(bist_bg, bist_inv);
+      bist_clear_q <= bist_clear;
+      compare_q <= bist_en_q && bist_valid_q && !bist_write_q;
+      compare_bg_q <= bist_bg;
+      compare_inv_q <= bist_inv;
+    end
+  end
+
+  // expected background of the word read at the last edge
+  logic [2:0] expect_bg_q;
+  logic       expect_inv_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_bg_q <= '0;
+      expect_inv_q <= 1'b0;
+    end else begin
+      expect_bg_q <= compare_bg_q;
+      expect_inv_q <= compare_inv_q;
+    end
+  end
+
+  // bist multiplexer
+  logic             macro_ce;
+  logic             macro_we;
+  logic [7:0]       macro_addr;
+  logic [WIDTH-1:0] macro_wd;
+
+  assign macro_ce = bist_en_q ? bist_valid_q : func_ce_q;
+  assign macro_we = bist_en_q ? bist_write_q : func_we_q;
+  assign macro_addr = bist_en_q ? bist_addr_q : func_addr_q;
+  assign macro_wd = bist_en_q ? bist_wd_q : func_wd_q;
+
+  fakeram_256x128 u_macro (
+    .rd_out(rd_data),
+    .addr_in(macro_addr),
+    .we_in(macro_we),
+    .wd_in(macro_wd),
+    .clk(clk),
+    .ce_in(macro_ce)
+  );
+
+  // read compare
+  logic [WIDTH-1:0] mismatch;
+
+  assign mismatch = rd_data ^ background(expect_bg_q, expect_inv_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (bist_clear_q) begin
+      fail <= 1'b0;
+    end else if (compare_q && (|mismatch)) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule
