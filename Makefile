@@ -1,0 +1,71 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+export LSF_ROOT := $(abspath .)
+export LSF_BUILD := $(LSF_ROOT)/build/flow
+
+RTL_FILES := rtl/lsf_pkg.sv $(filter-out rtl/lsf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export LSF_STRIPE_RTL ?= $(addprefix $(LSF_ROOT)/,$(RTL_FILES))
+export LSF_TOP_RTL ?= $(addprefix $(LSF_ROOT)/,$(RTL_FILES))
+
+# ORFS's asap7 platform sets DONT_USE_CELLS itself, so the list is given on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# orfs LEVEL TARGETS
+define orfs
+	mkdir -p $(LSF_BUILD)/$(1)
+	test -f $(LSF_BUILD)/$(1)/floorplan.mk || echo "# written by scripts/floorplan.py after synthesis" > $(LSF_BUILD)/$(1)/floorplan.mk
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(LSF_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(LSF_BUILD)/$(1) \
+	  RESULTS_DIR=$(LSF_BUILD)/$(1)/results \
+	  LOG_DIR=$(LSF_BUILD)/$(1)/logs \
+	  REPORTS_DIR=$(LSF_BUILD)/$(1)/reports \
+	  OBJECTS_DIR=$(LSF_BUILD)/$(1)/objects \
+	  NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  $(2)
+endef
+
+STRIPE := $(LSF_BUILD)/lsf_stripe
+TOP := $(LSF_BUILD)/larch_lsf
+
+.PHONY: stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-check top-synth top-floorplan top-place flow-ci clean-flow
+
+stripe-synth:
+	$(call orfs,lsf_stripe,synth)
+	$(PYTHON) scripts/vt_share.py $(STRIPE)/results/1_2_yosys.v
+
+stripe-floorplan: stripe-synth
+	$(PYTHON) scripts/floorplan.py stripe --netlist $(STRIPE)/results/1_2_yosys.v --out $(STRIPE)
+	$(call orfs,lsf_stripe,floorplan)
+
+stripe-place: stripe-floorplan
+	$(call orfs,lsf_stripe,place)
+
+# the top starts from an abstract of the stripe's latest database
+stripe-abstract: stripe-floorplan
+	ABSTRACT_ODB=$(lastword $(wildcard $(STRIPE)/results/2_floorplan.odb $(STRIPE)/results/3_place.odb)) \
+	ABSTRACT_LEF=$(STRIPE)/lsf_stripe.lef \
+	openroad -exit -no_init -threads $(NUM_CORES) flow/lsf_stripe/abstract.tcl
+
+stripe-check:
+	$(PYTHON) scripts/check_floorplan.py $(STRIPE)/results/3_place.odb --config flow/lsf_stripe/config.mk
+
+# the top reads the stripe as a black box with the ports of its netlist; slang's own black box carries
+# the stripe's local parameters, which OpenROAD's Verilog reader refuses
+top-synth: stripe-abstract
+	yosys -q -p "read_verilog -lib $(STRIPE)/results/1_2_yosys.v; write_verilog -blackboxes $(TOP)/lsf_stripe_stub.v"
+	$(call orfs,larch_lsf,synth)
+
+top-floorplan: top-synth
+	$(PYTHON) scripts/floorplan.py top --stripe-mk $(STRIPE)/floorplan.mk --netlist $(TOP)/results/1_2_yosys.v --out $(TOP)
+	$(call orfs,larch_lsf,floorplan)
+
+top-place: top-floorplan
+	$(call orfs,larch_lsf,place)
+
+clean-flow:
+	rm -rf $(STRIPE) $(TOP)
+
+-include mk/bench.mk
