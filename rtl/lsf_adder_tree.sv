@@ -6,8 +6,8 @@ module lsf_adder_tree
   input  logic [LANES*20-1:0] product,
   input  logic                blend_valid,
   input  logic                blend_end,
-  input  logic                blend_second,
-  input  logic [4:0]          blend_boundary,
+  input  logic [LANES-1:0]    blend_first,
+  input  logic [LANES-1:0]    blend_second,
   input  logic [3:0]          blend_shift,
   output logic                active,
   output logic                result_valid,
@@ -15,29 +15,42 @@ module lsf_adder_tree
   output logic [3:0]          result_shift
 );
 
-  localparam int GROUPS = (LANES + 3) / 4;
   localparam int DELAY = 3;
+  localparam int TERMS = 12;
+  localparam int W = SUM_BITS;
 
-  // four operands through two carry-save stages into one carry-propagate adder
-  function automatic logic [SUM_BITS-1:0] sum_four(input logic [SUM_BITS-1:0] a, input logic [SUM_BITS-1:0] b,
-                                                   input logic [SUM_BITS-1:0] c, input logic [SUM_BITS-1:0] d);
-    logic [SUM_BITS-1:0] sum_first;
-    logic [SUM_BITS-1:0] carry_first;
-    logic [SUM_BITS-1:0] sum_second;
-    logic [SUM_BITS-1:0] carry_second;
-    sum_first = a ^ b ^ c;
-    carry_first = ((a & b) | (a & c) | (b & c)) << 1;
-    sum_second = sum_first ^ carry_first ^ d;
-    carry_second = ((sum_first & carry_first) | (sum_first & d) | (carry_first & d)) << 1;
-    return sum_second + carry_second;
+  // three operands into a sum and a carry vector
+  function automatic logic [2*W-1:0] carry_save(input logic [W-1:0] a, input logic [W-1:0] b, input logic [W-1:0] c);
+    logic [W-1:0] sum;
+    logic [W-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
+  // up to twelve operands into a sum and a carry vector, five carry-save levels
+  function automatic logic [2*W-1:0] reduce(input logic [TERMS*W-1:0] term);
+    logic [2*W-1:0] level_one [4];
+    logic [2*W-1:0] level_two [2];
+    logic [2*W-1:0] level_three [2];
+    logic [2*W-1:0] level_four;
+    for (int i = 0; i < 4; i++) begin
+      level_one[i] = carry_save(term[W*(3*i) +: W], term[W*(3*i+1) +: W], term[W*(3*i+2) +: W]);
+    end
+    level_two[0] = carry_save(level_one[0][2*W-1:W], level_one[0][W-1:0], level_one[1][2*W-1:W]);
+    level_two[1] = carry_save(level_one[1][W-1:0], level_one[2][2*W-1:W], level_one[2][W-1:0]);
+    level_three[0] = carry_save(level_two[0][2*W-1:W], level_two[0][W-1:0], level_two[1][2*W-1:W]);
+    level_three[1] = carry_save(level_two[1][W-1:0], level_one[3][2*W-1:W], level_one[3][W-1:0]);
+    level_four = carry_save(level_three[0][2*W-1:W], level_three[0][W-1:0], level_three[1][2*W-1:W]);
+    return carry_save(level_four[2*W-1:W], level_four[W-1:0], level_three[1][W-1:0]);
   endfunction
 
   // lane cycle marks, aligned with the products
-  logic       mark_valid [DELAY];
-  logic       mark_end [DELAY];
-  logic       mark_second [DELAY];
-  logic [4:0] mark_boundary [DELAY];
-  logic [3:0] mark_shift [DELAY];
+  logic             mark_valid [DELAY];
+  logic             mark_end [DELAY];
+  logic [LANES-1:0] mark_first [DELAY];
+  logic [LANES-1:0] mark_second [DELAY];
+  logic [3:0]       mark_shift [DELAY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,45 +67,48 @@ module lsf_adder_tree
 
   always_ff @(posedge clk) begin
     mark_end[0] <= blend_end;
+    mark_first[0] <= blend_first;
     mark_second[0] <= blend_second;
-    mark_boundary[0] <= blend_boundary;
     mark_shift[0] <= blend_shift;
     for (int d = 1; d < DELAY; d++) begin
       mark_end[d] <= mark_end[d-1];
+      mark_first[d] <= mark_first[d-1];
       mark_second[d] <= mark_second[d-1];
-      mark_boundary[d] <= mark_boundary[d-1];
       mark_shift[d] <= mark_shift[d-1];
     end
   end
 
-  // group sums on both sides of the pixel boundary; lanes past the boundary
-  // without a next pixel carry stale taps and are left out
-  logic [SUM_BITS-1:0] first_term [GROUPS][4];
-  logic [SUM_BITS-1:0] second_term [GROUPS][4];
-  logic [21:0]         first_group [GROUPS];
-  logic [21:0]         second_group [GROUPS];
+  // lanes on both sides of the pixel boundary, in carry-save form
+  // Lanes past the boundary without a next pixel carry stale taps and are
+  // left out of both sums.
+  logic [TERMS*W-1:0] first_term;
+  logic [TERMS*W-1:0] second_term;
+  logic [2*W-1:0]     first_reduced;
+  logic [2*W-1:0]     second_reduced;
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int i = 0; i < 4; i++) begin
-        first_term[g][i] = '0;
-        second_term[g][i] = '0;
-        if ((4 * g + i < LANES) && (5'(4 * g + i) < mark_boundary[DELAY-1])) begin
-          first_term[g][i] = SUM_BITS'(product[20*(4*g+i) +: 20]);
-        end else if ((4 * g + i < LANES) && (READ_SETS == 2) && mark_second[DELAY-1]) begin
-          second_term[g][i] = SUM_BITS'(product[20*(4*g+i) +: 20]);
-        end
+    first_term = '0;
+    second_term = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (mark_first[DELAY-1][l]) begin
+        first_term[W*l +: W] = W'(product[20*l +: 20]);
       end
-      first_group[g] = 22'(sum_four(first_term[g][0], first_term[g][1], first_term[g][2], first_term[g][3]));
-      second_group[g] = 22'(sum_four(second_term[g][0], second_term[g][1], second_term[g][2], second_term[g][3]));
+      if ((READ_SETS == 2) && mark_second[DELAY-1][l]) begin
+        second_term[W*l +: W] = W'(product[20*l +: 20]);
+      end
     end
   end
 
-  logic        group_valid;
-  logic        group_end;
-  logic [3:0]  group_shift;
-  logic [21:0] first_sum [GROUPS];
-  logic [21:0] second_sum [GROUPS];
+  assign first_reduced = reduce(first_term);
+  assign second_reduced = reduce(second_term);
+
+  logic         group_valid;
+  logic         group_end;
+  logic [3:0]   group_shift;
+  logic [W-1:0] first_sum;
+  logic [W-1:0] first_carry;
+  logic [W-1:0] second_sum;
+  logic [W-1:0] second_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,33 +121,21 @@ module lsf_adder_tree
   always_ff @(posedge clk) begin
     group_end <= mark_end[DELAY-1];
     group_shift <= mark_shift[DELAY-1];
-    for (int g = 0; g < GROUPS; g++) begin
-      first_sum[g] <= first_group[g];
-      second_sum[g] <= second_group[g];
-    end
+    first_sum <= first_reduced[2*W-1:W];
+    first_carry <= first_reduced[W-1:0];
+    second_sum <= second_reduced[2*W-1:W];
+    second_carry <= second_reduced[W-1:0];
   end
 
   // accumulate across lane cycles
-  logic [SUM_BITS-1:0] accumulator;
-  logic [SUM_BITS-1:0] first_total;
-  logic [SUM_BITS-1:0] second_total;
+  logic [W-1:0]   accumulator;
+  logic [2*W-1:0] first_three;
+  logic [W-1:0]   first_total;
+  logic [W-1:0]   second_total;
 
-  logic [SUM_BITS-1:0] first_operand [4];
-  logic [SUM_BITS-1:0] second_operand [4];
-
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      first_operand[g] = '0;
-      second_operand[g] = '0;
-    end
-    first_operand[3] = accumulator;
-    for (int g = 0; g < GROUPS; g++) begin
-      first_operand[g] = SUM_BITS'(first_sum[g]);
-      second_operand[g] = SUM_BITS'(second_sum[g]);
-    end
-    first_total = sum_four(first_operand[0], first_operand[1], first_operand[2], first_operand[3]);
-    second_total = sum_four(second_operand[0], second_operand[1], second_operand[2], second_operand[3]);
-  end
+  assign first_three = carry_save(accumulator, first_sum, first_carry);
+  assign first_total = first_three[2*W-1:W] + first_three[W-1:0];
+  assign second_total = second_sum + second_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,18 +11,18 @@ module lsf_field_output
   output logic [FIELD_BITS-1:0] fo_data
 );
 
-  localparam logic [SUM_BITS:0] FIELD_MAX = (SUM_BITS+1)'((1 << FIELD_BITS) - 1);
-
   // round, shift and saturate
-  logic [SUM_BITS:0] rounding;
-  logic [SUM_BITS:0] rounded;
-  logic [SUM_BITS:0] shifted;
+  // The rounding adds bit sh-1 of the sum after the shift. That equals
+  // (sum + 2^(sh-1)) >> sh and keeps the wide adder off the path.
+  logic [SUM_BITS-1:0]   shifted;
+  logic                  round_bit;
+  logic                  saturate;
   logic [FIELD_BITS-1:0] field;
 
-  assign rounding = (result_shift == 4'd0) ? '0 : ((SUM_BITS+1)'(1) << (result_shift - 4'd1));
-  assign rounded = (SUM_BITS+1)'(result_sum) + rounding;
-  assign shifted = rounded >> result_shift;
-  assign field = (shifted > FIELD_MAX) ? FIELD_MAX[FIELD_BITS-1:0] : shifted[FIELD_BITS-1:0];
+  assign shifted = result_sum >> result_shift;
+  assign round_bit = (result_shift != 4'd0) && result_sum[5'(result_shift) - 5'd1];
+  assign saturate = (|shifted[SUM_BITS-1:FIELD_BITS]) || ((&shifted[FIELD_BITS-1:0]) && round_bit);
+  assign field = saturate ? '1 : shifted[FIELD_BITS-1:0] + FIELD_BITS'(round_bit);
 
   // each word is presented for one cycle, none while held
   always_ff @(posedge clk) begin

@@ -24,7 +24,9 @@ module lsf_kernel_arbiter
   output logic [KERNEL_MACROS*2-1:0]   capture_row,
   output logic [11:0]                  capture_column,
   output logic [7:0]                   capture_tile_row,
-  output logic [INFO_BITS-1:0]         capture_info,
+  output logic                         info_write,
+  output logic                         info_set,
+  output logic [INFO_BITS-1:0]         info,
   output logic                         multi_round,
   output logic                         write_conflict
 );
@@ -59,7 +61,6 @@ module lsf_kernel_arbiter
   logic                 read_set;
   logic [M-1:0]         read_enable;
   logic [2*M-1:0]       read_row;
-  logic [INFO_BITS-1:0] read_info;
   logic [11:0]          read_column;
   logic [7:0]           read_tile_row;
   logic                 read_match;
@@ -102,8 +103,10 @@ module lsf_kernel_arbiter
 
   assign round_last = ~|remaining_next;
 
-  // a read is captured in the cycle its data is on the pins, or the
-  // address register holds and the macro reads the same word again
+  // capture
+  // A round is captured in the cycle after its read, or later from the word
+  // that the macro reads again while the address register holds. Read data
+  // that follows a cycle with a kernel write on the pins is never taken.
   logic [READ_SETS-1:0] set_free;
   logic [READ_SETS-1:0] full_next;
   logic                 capture_address;
@@ -120,17 +123,24 @@ module lsf_kernel_arbiter
   assign capture_row = read_valid ? read_row : address_row;
   assign capture_column = read_valid ? read_column : address_column;
   assign capture_tile_row = read_valid ? read_tile_row : address_tile_row;
-  assign capture_info = read_valid ? read_info : address_info;
 
   for (genvar s = 0; s < READ_SETS; s++) begin : g_set
     assign full_next[s] = (set_full[s] && !set_release[s]) || (capture_valid && capture_last && (capture_set == 1'(s)));
   end
 
-  // a read moves on only when its capture in the next cycle is certain
+  // The address register moves on before the capture only when the capture
+  // in the next cycle is certain, so that no read is lost.
   assign defer = address_valid && !capture_address && !write_on_pins && !full_next[address_set];
   assign advance = !address_valid || capture_address || defer;
   assign issue = advance && lookup_valid;
   assign pixel_ready = !lookup_valid || (issue && round_last);
+
+  // The levels, weights and shift of a pixel go to its register set as soon
+  // as the set is certain to be free, so that they need no copy beside the
+  // read in flight.
+  assign info_write = capture_address || defer;
+  assign info_set = address_set;
+  assign info = address_info;
   assign multi_round = issue && lookup_first && !round_last;
 
   // macro address register inputs
@@ -214,7 +224,6 @@ module lsf_kernel_arbiter
       address_tile_row <= lookup_row;
     end
     if (defer) begin
-      read_info <= address_info;
       read_column <= address_column;
       read_tile_row <= address_tile_row;
     end

@@ -69,13 +69,15 @@ module lsf_kernel_macro (
   logic [2:0]       compare_bg_q;
   logic             compare_inv_q;
 
+  // Each wrapper keeps its own copy of the BIST registers in its pin channel.
+  // The copies are identical, and synthesis would otherwise merge them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
       bist_valid_q <= 1'b0;
       bist_write_q <= 1'b0;
       bist_addr_q <= '0;
-      bist_wd_q <= '0;
       bist_clear_q <= 1'b0;
       compare_q <= 1'b0;
       compare_bg_q <= '0;
@@ -85,7 +87,6 @@ module lsf_kernel_macro (
       bist_valid_q <= bist_valid;
       bist_write_q <= bist_write;
       bist_addr_q <= bist_addr;
-      bist_wd_q <= background(bist_bg, bist_inv);
       bist_clear_q <= bist_clear;
       compare_q <= bist_en_q && bist_valid_q && !bist_write_q;
       compare_bg_q <= bist_bg;
@@ -93,16 +94,23 @@ module lsf_kernel_macro (
     end
   end
 
-  // expected background of the word read at the last edge
-  logic [2:0] expect_bg_q;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bist_wd_q <= background(bist_bg, bist_inv);
+  end
+
+  // expected background of the word read at the last edge, with the
+  // background decoded ahead so that each bit is a small OR
+  logic [6:0] expect_select_q;
   logic       expect_inv_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      expect_bg_q <= '0;
+      expect_select_q <= '0;
       expect_inv_q <= 1'b0;
     end else begin
-      expect_bg_q <= compare_bg_q;
+      expect_select_q <= 7'((8'b1 << compare_bg_q) >> 1);
       expect_inv_q <= compare_inv_q;
     end
   end
@@ -128,16 +136,39 @@ module lsf_kernel_macro (
   );
 
   // read compare
-  logic [WIDTH-1:0] mismatch;
+  // The mismatch is reduced to a flag per byte and then to the sticky flag,
+  // so the compare spans two cycles and the fail flag follows the read by two.
+  localparam int BYTES = WIDTH / 8;
 
-  assign mismatch = rd_data ^ background(expect_bg_q, expect_inv_q);
+  logic [WIDTH-1:0] expected;
+  logic [WIDTH-1:0] mismatch;
+  logic [BYTES-1:0] byte_fail;
+  logic             byte_check;
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_expected
+    assign expected[i] = expect_inv_q ^ (|(expect_select_q & 7'(i)));
+  end
+
+  assign mismatch = rd_data ^ expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_fail <= '0;
+      byte_check <= 1'b0;
+    end else begin
+      for (int b = 0; b < BYTES; b++) begin
+        byte_fail[b] <= |mismatch[8*b +: 8];
+      end
+      byte_check <= compare_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (bist_clear_q) begin
       fail <= 1'b0;
-    end else if (compare_q && (|mismatch)) begin
+    end else if (byte_check && (|byte_fail)) begin
       fail <= 1'b1;
     end
   end

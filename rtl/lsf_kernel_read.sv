@@ -12,34 +12,37 @@ module lsf_kernel_read
   input  logic [KERNEL_MACROS*2-1:0]     capture_row,
   input  logic [11:0]                    capture_column,
   input  logic [7:0]                     capture_tile_row,
-  input  logic [TAPS*LEVEL_BITS+4*WEIGHT_BITS+3:0] capture_info,
+  input  logic                           info_write,
+  input  logic                           info_set,
+  input  logic [TAPS*LEVEL_BITS+4*WEIGHT_BITS+3:0] info,
   input  logic [KERNEL_MACROS*128-1:0]   read_data,
   output logic [READ_SETS-1:0]           set_full,
   output logic [READ_SETS-1:0]           set_release,
   output logic [LANES*TAP_BITS-1:0]      lane_a,
   output logic [LANES*TAP_BITS-1:0]      lane_b,
   output logic [LANES*WEIGHT_BITS-1:0]   lane_weight,
+  output logic [LANES*WEIGHT_BITS-1:0]   lane_inverse,
   output logic [LANES*LEVEL_BITS-1:0]    lane_level,
   output logic                           blend_valid,
   output logic                           blend_end,
-  output logic                           blend_second,
-  output logic [4:0]                     blend_boundary,
+  output logic [LANES-1:0]               blend_first,
+  output logic [LANES-1:0]               blend_second,
   output logic [3:0]                     blend_shift
 );
 
   // lane cycles start at multiples of the step, gcd(16, LANES)
   function automatic int tap_step();
-    int a;
-    int b;
-    int t;
-    a = TAPS;
-    b = LANES;
-    while (b != 0) begin
-      t = a % b;
-      a = b;
-      b = t;
+    int larger;
+    int smaller;
+    int remainder;
+    larger = TAPS;
+    smaller = LANES;
+    while (smaller != 0) begin
+      remainder = larger % smaller;
+      larger = smaller;
+      smaller = remainder;
     end
-    return a;
+    return larger;
   endfunction
 
   localparam int STEP = tap_step();
@@ -51,6 +54,7 @@ module lsf_kernel_read
   logic [TAPS*TAP_BITS-1:0]   tap_b [READ_SETS];
   logic [TAPS*LEVEL_BITS-1:0] level [READ_SETS];
   logic [4*WEIGHT_BITS-1:0]   weight [READ_SETS];
+  logic [4*WEIGHT_BITS-1:0]   inverse [READ_SETS];
   logic [3:0]                 shift [READ_SETS];
 
   // six-way field select per tap
@@ -92,43 +96,52 @@ module lsf_kernel_read
   for (genvar s = 0; s < READ_SETS; s++) begin : g_set
     logic                       set_clk;
     logic                       capture_here;
+    logic                       info_here;
     logic [TAPS*TAP_BITS-1:0]   set_a;
     logic [TAPS*TAP_BITS-1:0]   set_b;
     logic [TAPS*LEVEL_BITS-1:0] set_level;
     logic [4*WEIGHT_BITS-1:0]   set_weight;
+    logic [4*WEIGHT_BITS-1:0]   set_inverse;
     logic [3:0]                 set_shift;
 
     assign capture_here = capture_valid && (capture_set == 1'(s));
+    assign info_here = info_write && (info_set == 1'(s));
 
     lsf_clock_gate u_set_gate (
       .clk(clk),
-      .enable(capture_here),
+      .enable(capture_here || info_here),
       .scan_en(scan_en),
       .gated_clk(set_clk)
     );
 
     always_ff @(posedge set_clk) begin
       for (int j = 0; j < TAPS; j++) begin
-        if (take_a[j]) begin
+        if (capture_here && take_a[j]) begin
           set_a[TAP_BITS*j +: TAP_BITS] <= field_a[j];
         end
-        if (take_b[j]) begin
+        if (capture_here && take_b[j]) begin
           set_b[TAP_BITS*j +: TAP_BITS] <= field_b[j];
         end
       end
-      set_level <= capture_info[TAPS*LEVEL_BITS-1:0];
-      set_weight <= capture_info[TAPS*LEVEL_BITS +: 4*WEIGHT_BITS];
-      set_shift <= capture_info[TAPS*LEVEL_BITS+4*WEIGHT_BITS +: 4];
+      if (info_here) begin
+        set_level <= info[TAPS*LEVEL_BITS-1:0];
+        set_weight <= info[TAPS*LEVEL_BITS +: 4*WEIGHT_BITS];
+        for (int k = 0; k < 4; k++) begin
+          set_inverse[WEIGHT_BITS*k +: WEIGHT_BITS] <= WEIGHT_BITS'(16) - info[TAPS*LEVEL_BITS + WEIGHT_BITS*k +: WEIGHT_BITS];
+        end
+        set_shift <= info[TAPS*LEVEL_BITS+4*WEIGHT_BITS +: 4];
+      end
     end
 
     assign tap_a[s] = set_a;
     assign tap_b[s] = set_b;
     assign level[s] = set_level;
     assign weight[s] = set_weight;
+    assign inverse[s] = set_inverse;
     assign shift[s] = set_shift;
   end
 
-  // lane cycle: taps of the current pixel, then the first taps of the next
+  // lane cycle over the current pixel and the start of the next
   logic                  current;
   logic                  next_set;
   logic [POINT_BITS-1:0] point;
@@ -153,18 +166,19 @@ module lsf_kernel_read
 
     assign second = (5'(l) >= remaining);
     assign source = second ? next_set : current;
+    assign blend_first[l] = !second;
+    assign blend_second[l] = second && second_ok;
     assign tap = 4'(int'(point) * STEP + l);
 
     assign lane_a[TAP_BITS*l +: TAP_BITS] = tap_a[source][TAP_BITS*tap +: TAP_BITS];
     assign lane_b[TAP_BITS*l +: TAP_BITS] = tap_b[source][TAP_BITS*tap +: TAP_BITS];
     assign lane_weight[WEIGHT_BITS*l +: WEIGHT_BITS] = weight[source][WEIGHT_BITS*tap[1:0] +: WEIGHT_BITS];
+    assign lane_inverse[WEIGHT_BITS*l +: WEIGHT_BITS] = inverse[source][WEIGHT_BITS*tap[1:0] +: WEIGHT_BITS];
     assign lane_level[LEVEL_BITS*l +: LEVEL_BITS] = level[source][LEVEL_BITS*tap +: LEVEL_BITS];
   end
 
   assign blend_valid = go;
   assign blend_end = ends;
-  assign blend_second = second_ok;
-  assign blend_boundary = ends ? remaining : 5'(LANES);
   assign blend_shift = shift[current];
 
   always_ff @(posedge clk) begin

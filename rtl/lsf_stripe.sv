@@ -207,7 +207,9 @@ module lsf_stripe
   logic [KERNEL_MACROS*2-1:0]    capture_row;
   logic [11:0]                   capture_column;
   logic [7:0]                    capture_tile_row;
-  logic [INFO_BITS-1:0]          capture_info;
+  logic                          info_write;
+  logic                          info_set;
+  logic [INFO_BITS-1:0]          info;
   logic                          multi_round;
   logic                          write_conflict;
 
@@ -235,7 +237,9 @@ module lsf_stripe
     .capture_row(capture_row),
     .capture_column(capture_column),
     .capture_tile_row(capture_tile_row),
-    .capture_info(capture_info),
+    .info_write(info_write),
+    .info_set(info_set),
+    .info(info),
     .multi_round(multi_round),
     .write_conflict(write_conflict)
   );
@@ -266,11 +270,12 @@ module lsf_stripe
   logic [LANES*TAP_BITS-1:0]    lane_a;
   logic [LANES*TAP_BITS-1:0]    lane_b;
   logic [LANES*WEIGHT_BITS-1:0] lane_weight;
+  logic [LANES*WEIGHT_BITS-1:0] lane_inverse;
   logic [LANES*LEVEL_BITS-1:0]  lane_level;
   logic                         blend_valid;
   logic                         blend_end;
-  logic                         blend_second;
-  logic [4:0]                   blend_boundary;
+  logic [LANES-1:0]             blend_first;
+  logic [LANES-1:0]             blend_second;
   logic [3:0]                   blend_shift;
 
   lsf_kernel_read u_kernel_read (
@@ -285,18 +290,21 @@ module lsf_stripe
     .capture_row(capture_row),
     .capture_column(capture_column),
     .capture_tile_row(capture_tile_row),
-    .capture_info(capture_info),
+    .info_write(info_write),
+    .info_set(info_set),
+    .info(info),
     .read_data(kernel_read_data),
     .set_full(set_full),
     .set_release(set_release),
     .lane_a(lane_a),
     .lane_b(lane_b),
     .lane_weight(lane_weight),
+    .lane_inverse(lane_inverse),
     .lane_level(lane_level),
     .blend_valid(blend_valid),
     .blend_end(blend_end),
+    .blend_first(blend_first),
     .blend_second(blend_second),
-    .blend_boundary(blend_boundary),
     .blend_shift(blend_shift)
   );
 
@@ -320,6 +328,7 @@ module lsf_stripe
       .tap_a(lane_a[TAP_BITS*l +: TAP_BITS]),
       .tap_b(lane_b[TAP_BITS*l +: TAP_BITS]),
       .weight(lane_weight[WEIGHT_BITS*l +: WEIGHT_BITS]),
+      .inverse(lane_inverse[WEIGHT_BITS*l +: WEIGHT_BITS]),
       .level(lane_level[LEVEL_BITS*l +: LEVEL_BITS]),
       .product(product[20*l +: 20])
     );
@@ -336,8 +345,8 @@ module lsf_stripe
     .product(product),
     .blend_valid(blend_valid),
     .blend_end(blend_end),
+    .blend_first(blend_first),
     .blend_second(blend_second),
-    .blend_boundary(blend_boundary),
     .blend_shift(blend_shift),
     .active(lane_active),
     .result_valid(result_valid),
