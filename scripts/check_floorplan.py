@@ -12,6 +12,8 @@ import odb
 KERNEL_MACRO = "fakeram_256x128"
 LEVEL_MACRO = "fakeram_256x64"
 EASTERN_BLOCK_UM = 80.2
+PIN_CHANNEL = 10.0
+CHANNEL_FILL_MAX = 65
 UTILIZATION_PCT = (50.0, 66.0)
 ASPECT = (1.38, 1.42)
 MIDDLE_SPAN_UM = 100.0
@@ -167,9 +169,11 @@ def main():
                      f"{inst.getName()} {inst.getOrient()} on the pin edge at its {ends[-1]} end, pins east")
     result.check(sorted(ends) == ["north", "south"], "one level macro at each end of the pin edge")
 
-    # keep-outs: no standard cell on a macro or its halo, and a held-down placement blockage in each pin channel
+    # keep-outs: no standard cell on a macro or its halo, and each pin channel filled to at most 65%
     halo = round(float(settings.get("MACRO_ROWS_HALO_X", "0")) * dbu)
     inside = 0
+    channel_area = [0] * len(columns)
+    channel_width = round(PIN_CHANNEL * dbu)
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
@@ -179,10 +183,18 @@ def main():
             if box.xMax() > keepout.xMin() - halo and box.xMin() < keepout.xMax() + halo and \
                box.yMax() > keepout.yMin() and box.yMin() < keepout.yMax():
                 inside += 1
+        for index, x in enumerate(columns):
+            overlap = min(box.xMax(), x) - max(box.xMin(), x - channel_width)
+            if overlap > 0:
+                channel_area[index] += overlap * (box.yMax() - box.yMin())
     result.check(inside == 0, f"{inside} standard cells inside a macro's keep-out of {halo / dbu:g} um")
-    channels = [blockage for blockage in block.getBlockages() if 0 < blockage.getMaxDensity() < 100]
-    covered = sum(1 for x in columns if any(b.getBBox().xMax() == x for b in channels))
-    result.check(covered == 3, f"{covered} of 3 pin channels under a partial placement blockage")
+
+    # The channel blockages are removed before detailed placement, so their effect is measured.
+    height = core.yMax() - core.yMin()
+    fill = [100.0 * area / (channel_width * height) for area in channel_area]
+    result.check(len(fill) == 3 and max(fill) <= CHANNEL_FILL_MAX,
+                 "pin channels filled to " + ", ".join(f"{value:.0f}%" for value in fill) +
+                 f", at most {CHANNEL_FILL_MAX}%")
 
     # pins
     pins = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]

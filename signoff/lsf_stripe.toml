@@ -2,9 +2,9 @@ include = "signoff/lsf_stripe.limits.toml"
 design = "designs/lsf_stripe.json"
 
 [files]
-synth = "build/flow/lsf_stripe/results/asap7/lsf_stripe/base/1_2_yosys.v"
-odb = "build/flow/lsf_stripe/results/asap7/lsf_stripe/base/6_final.odb"
-gds = "build/flow/lsf_stripe/results/asap7/lsf_stripe/base/6_final.gds"
+synth = "build/flow/lsf_stripe/results/1_2_yosys.v"
+odb = "build/flow/lsf_stripe/results/6_final.odb"
+gds = "build/flow/lsf_stripe/results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -31,3 +31,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into twelve chains after synthesis"
+
+# port budgets of the stripe, derived in the specification from the spine's registers across the trunk
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6

@@ -31,6 +31,7 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LSF_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(LSF_ROOT)/flow/lsf_stripe/detail_place.tcl
 
 # scan: twelve chains from scan_in to scan_out, swapped in before the floorplan and stitched after global placement
 export SCAN_CHAINS = 12

@@ -1,0 +1,40 @@
+# Writes PNG pictures of a database for the run records: the whole layout, and
+# the placement density and estimated routing congestion where asked.
+# Called as: openroad -gui with LAYOUT_ODB, LAYOUT_PNG and optionally LAYOUT_HEATMAPS=1.
+
+read_db $::env(LAYOUT_ODB)
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+# The window has no size yet in a session without a display, so the area is given.
+set box [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+set resolution [expr {[lindex $area 2] / 700.0}]
+save_image -area $area -resolution $resolution $::env(LAYOUT_PNG)
+
+if {[info exists ::env(LAYOUT_HEATMAPS)] && $::env(LAYOUT_HEATMAPS)} {
+  set base [file rootname $::env(LAYOUT_PNG)]
+
+  # placement density
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement ShowLegend 1
+  save_image -area $area -resolution $resolution ${base}_density.png
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+
+  # estimated routing congestion
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  gui::set_heatmap RUDY ShowLegend 1
+  save_image -area $area -resolution $resolution ${base}_rudy.png
+}
+
+exit
