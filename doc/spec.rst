@@ -253,12 +253,13 @@ Stall
 
 ``fs_stall`` is registered at the south pins, because it has 350 ps less
 uncertainty to its first flop. The output registers hold from the next edge.
-The registered stall is sent to the four stripes as ``fo_hold``, which each
-stripe registers at its input. A stripe then stops every stage after its
-kernel read registers, and its output register presents each word for exactly
-one cycle. The field return takes the words still in flight: the word in its
-return register and at most two more from each stripe. A skid FIFO of four
-entries for each stream therefore loses no word.
+The registered stall is registered once more and sent to the four stripes as
+``fo_hold``, which each stripe registers again at its input. A stripe then
+stops every stage after its kernel read registers, and its output register
+presents each word for exactly one cycle. With these three register stages,
+up to four words of a stream reach the field return after its output
+registers hold, and a skid FIFO of four entries for each stream takes them,
+so no word is lost.
 
 A macro read cannot be frozen, since the macro drives its read data for one
 cycle only. While a pixel cannot move into the kernel read registers, because
@@ -349,8 +350,12 @@ operation.
 
 ``rst_n`` is asynchronous at the top. It is synchronized in the spine and
 reaches every register as a synchronous reset, through a register stage in
-the spine and another at each stripe's input. Every flop is rising-edge with a
-synchronous reset, and there is no latch. The minimum reset length, 8 cycles,
+the spine and another at each stripe's input. Every flop is rising-edge, and
+there is no latch. Control, valid and table registers have a synchronous
+reset. Datapath registers that are always written before they are read (the
+kernel read register sets, window sets, kernel staging, macro write data,
+lane and tree data, and FIFO entries) have none, which the gate-level runs
+from random start states test. The minimum reset length, 8 cycles,
 is derived in the interface document (section Reset).
 
 BIST
@@ -377,3 +382,76 @@ All 52 chains reach the north pins. Clock gates are ICG wrappers with the test
 enable on ``scan_en``, so every clock runs in shift mode. ASAP7's SDFH has
 only an inverted output, so the chains invert at each flop, which the shift
 simulation allows for.
+
+Size
+----
+
+LANES is 8, the smallest count the requirements accept, because the stripe
+already exceeds its planned size at 8 lanes. The first synthesis of the stripe
+with scan-ready flops gave 36,609 cells (ASAP7, SS libraries, run
+``stripe_place_2``), against the 24,000 planned, and the spine 6,111 against
+the 12,000 planned. About 5,200 of the stripe's cells are flops, of which the
+two kernel read register sets with their levels and weights, the two window
+sets, the tile tables and the macro wrappers' address and data registers take
+most. The corrected estimate for the placed design is therefore about 37,000
+cells for each stripe and 6,100 for the spine, or 154,000 in all, against the
+108,000 of the requirements. The function is neither padded nor cut to meet
+the figure. At 9 or 10 lanes each lane selects its taps from 16 positions in
+two register sets, and a stripe grows to about 42,000 generic cells.
+
+Floorplan
+---------
+
+The stripe outline follows from its own area at 54% starting utilization and
+an aspect ratio of 1.4, with the long side on the spine edge. The scan
+netlist's cells and the eight macros take 14,865 um2, so the core is 140.24 x
+196.56 um and the die 142.40 x 198.72 um (run ``stripe_place_2``). Placed R0,
+the pin edge is the west edge.
+
+The six kernel macros stand in three columns of two in the east of the core,
+all R0, so that their pins face west. A 10 um pin channel west of each column
+holds that column's address registers, BIST multiplexers and comparators,
+and global placement holds each channel to 60% with a partial blockage. The
+28 um band between the two macro rows is open to standard cells, and the read
+data of the two eastern columns reaches the kernel read registers through it
+and over the macros on M5 and M6. The standard cells are placed by the tool
+in the western part of the core, between the level macros. The two level macros
+stand at the north and south ends of the pin edge, mirrored (MY) so that their
+pins face east into the core. The stripe pins use the middle 100 um of the
+west edge on M4: level and configuration pins at the north end, BIST and clock
+in the middle, request and field pins at the south end, and the scan pins
+spread over the span.
+
+The top die is 299.81 x 433.62 um. The spine trunk, 12 um wide, runs down the
+middle. The north head, a 15 um band along the north edge, holds the link
+interface, the configuration registers, the BIST controller and the test
+access, and the south head, a band of the same height along the south edge,
+holds the stripe sequencer and the field return. The stripes sit between the
+heads, ``u_stripe2`` north and ``u_stripe3`` south on the east side placed R0,
+``u_stripe0`` north and ``u_stripe1`` south on the west side placed MY, so that
+every stripe's pin edge faces the trunk. The channel between the north and
+south stripe of a side is 6 um.
+
+Port budgets of the stripe
+--------------------------
+
+Every stripe port is registered on both sides, so each one is a
+register-to-register path across the trunk. The spine's side takes 400 ps of
+the 1000 ps cycle: its register's clock-to-output, up to 24 um of trunk and
+channel, a buffer and the skew between the spine's and the stripe's clock
+trees. The stripe's side therefore has 1000 - 30 - 400 = 570 ps, and its SDC
+gives every input and output an external delay of 400 ps, with a minimum of 0.
+In shift mode the same share, 4.0 ns of the 10 ns scan clock, is given to the
+spine. Each port is driven by a BUFx4 and loaded with 6 fF, the trunk buffer
+and wire that the spine places there.
+
+Power and routing
+-----------------
+
+Stripes route signals on M1 to M6. Their grid has M1 and M2 rails, M5 straps
+over the macros to reach their M4 supply pins, and M6 straps that are the
+stripe's supply pins. The top routes signals up to M7 and carries power on M7
+to M9, with M7 joining the stripes' M6 and M8 and M9 as the main mesh. For IR
+analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64 3 mW. The 2% drop
+is shared as 0.4% inside a stripe and 1.6% at the top, and the top is fed at
+modelled bump positions on M9 no more than 40 um apart.

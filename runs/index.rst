@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one flow run. Slacks are in ps at the SS corner with 5% OCV,
+10% on the fakeram macros and 30 ps of setup uncertainty, read from the
+flow's own reports with ideal clocks and placement parasitics. Overflow is
+that of global routing, or the placer's estimate where no global route was
+run. Area is the standard-cell area of the level without its macros or
+stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 10 10 10 10 8 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - stripe_place_1
+     - 2ba1fe2
+     - global placement
+     - -13.5
+     - -24.9
+     - -9.7
+     - 6.7% of tiles (estimate)
+     - not run
+     - 4,992
+   * - stripe_place_2
+     - 566edd7
+     - detailed placement
+     - +82.4
+     - 0
+     - -8.1
+     - 0 (global route)
+     - not run
+     - 5,106
+   * - top_place_1
+     - 674c58e
+     - detailed placement
+     - -391.8
+     - -830.7
+     - not read
+     - not run
+     - not run
+     - 1,057
+
+Hold is shown before the clock tree and before hold repair, so its negative
+figures are expected at this stage. No run has reached clock tree synthesis,
+routing or DRC yet.
+
+Records: ``stripe_place_1.rst``, ``stripe_place_2.rst`` and
+``top_place_1.rst``. Pictures: ``stripe_placed.png`` (cells of the placed
+stripe, pin edge on the west) and ``stripe_placed_congestion.png``
+(estimated routing congestion of the same database).
