@@ -235,9 +235,12 @@ since the last swap keeps the level that its buffer held before, which is the
 level of the set committed two swaps earlier (undefined if there was none). A COMMIT is decoded within 12 cycles of its transfer if no earlier word is
 held, and a READ response that follows a COMMIT shows that it was decoded.
 
-Reset clears every table entry and the shift to 0. Level and kernel contents
-are undefined after reset and after a BIST run, and field words computed from
-them are undefined.
+Reset clears every shadow and active table entry and the shift to 0, and makes
+level buffer 0 the front buffer. It leaves the contents of the macros as they
+were, so video after a reset without a new commit uses the levels held in
+buffer 0 and the kernels held before, with the cleared tables. Level and
+kernel contents are undefined after power-up and after a BIST run, and field
+words computed from them are undefined.
 
 Ordering
 --------
@@ -343,7 +346,9 @@ of ``clk``. ``scan_clk`` has no reset and no function outside shift mode.
 ``tst_mode`` is 0. That covers the synchronizer (2), the distribution stages (2
 at most), one cycle of reset at every register and margin. Reset clears the
 link FIFO, the credits, the request FIFOs, every pipeline stage, the field
-return, the BIST controller and its fail flags, the tables and the error bits.
+return, a pending commit, the BIST controller and its fail flags, the tables
+and the error bits. The kernel quarters held for a partly sent kernel word are
+undefined after reset, so the host sends every kernel word whole again.
 ``lk_ready``, ``st_ready``, ``lk_rsp_valid`` and ``fs_valid`` are low from the
 third cycle after ``rst_n`` falls until reset has ended at every register.
 ``lk_ready`` and ``st_ready`` rise at most 16 cycles after ``rst_n`` rises, and

@@ -107,6 +107,17 @@ class Run:
             self.link(lsf.row_entry_packet(y, r))
         self.link(lsf.shift_packet(shift))
 
+    def update_tables(self, col_table, row_table, shift):
+        """Write only the shadow entries that differ from the tables given."""
+        for x, entry in enumerate(col_table):
+            if tuple(self.model.shadow_columns[x]) != tuple(entry):
+                self.link(lsf.column_entry_packet(x, *entry))
+        for y, r in enumerate(row_table):
+            if self.model.shadow_rows[y] != r:
+                self.link(lsf.row_entry_packet(y, r))
+        if self.model.shadow_shift != shift:
+            self.link(lsf.shift_packet(shift))
+
     def commit(self):
         self.link(lsf.commit_packet())
         self.sync()
@@ -185,6 +196,63 @@ def illegal_column_table(rng):
     table[20] = (7, 9)
     table[37] = (5, 31)
     table[50] = (2, 17)
+    return table
+
+
+def random_row_table(rng):
+    """Legal row table with runs of 4 to 7 zone rows, each a step of one tile row,
+    mostly in the direction of the step before so that all four tile rows occur."""
+    table = []
+    value = int(rng.integers(0, 4))
+    direction = 1 if value < 2 else -1
+    while len(table) < lsf.ZONE_ROWS:
+        table += [value] * int(rng.integers(4, 8))
+        if rng.integers(0, 4) == 0:
+            direction = -direction
+        if not 0 <= value + direction <= 3:
+            direction = -direction
+        value += direction
+    return table[:lsf.ZONE_ROWS]
+
+
+def row_violation(rng, row, kind):
+    """Row table with one break of the rules: a step of two at the row, or a run
+    of 1 to 3 zone rows that ends at it."""
+    base = int(rng.integers(0, 4))
+    table = [base] * lsf.ZONE_ROWS
+    if kind == "step":
+        other = base + 2 if base < 2 else base - 2
+        for y in range(row, lsf.ZONE_ROWS):
+            table[y] = other
+    else:
+        length = 1 + row % 3
+        inner = base + 1 if base < 3 and (row % 2 or base == 0) else base - 1
+        after = base if rng.integers(0, 2) else min(max(2 * inner - base, 0), 3)
+        if after == inner:
+            after = base
+        for y in range(max(row - length, 1), row):
+            table[y] = inner
+        for y in range(row, lsf.ZONE_ROWS):
+            table[y] = after
+    return table
+
+
+def column_violation(rng, column, kind):
+    """Column table, constant apart from one break of the rules at the column."""
+    base = int(rng.integers(0, 5))
+    table = [(base, int(rng.integers(0, 17))) for _ in range(lsf.ZONE_COLUMNS)]
+    if kind == "tile":
+        table[column] = (int(rng.integers(5, 8)), table[column][1])
+    elif kind == "weight":
+        table[column] = (table[column][0], int(rng.integers(17, 32)))
+    elif kind == "step":
+        other = base + 2 if base < 2 else base - 2
+        for x in range(column, lsf.ZONE_COLUMNS):
+            table[x] = (other, table[x][1])
+    else:
+        inner = base + 1 if base < 4 else base - 1
+        for x in range(max(column - 1 - column % 3, 1), column):
+            table[x] = (inner, table[x][1])
     return table
 
 
@@ -278,6 +346,12 @@ def run_boundaries():
     run.pixels_to(35)
     run.frame(early=False)
     run.pixels_to(35)
+
+    # pixels alone in the lanes, each well after the one before
+    for gap in range(12):
+        run.pixel()
+        run.emit(CMD_STROBE_WAIT)
+        run.emit(CMD_IDLE, 24 + 3 * gap)
     run.drain()
     return run
 
@@ -315,10 +389,21 @@ def run_stall():
     run.pixels_to(200)
     run.emit(CMD_STALL_MODE, 0)
     run.drain()
+
+    # a frame strobe that takes a commit while it waits behind stalled pixels,
+    # so the buffers swap between the two level sets at every frame
+    run.load_levels(random_levels(rng))
+    for index in range(12):
+        run.commit()
+        run.emit(CMD_STALL_PULSE, ((24 + 6 * (index % 4)) << 16) | (index % 3))
+        run.pixels_to(3 + index % 6)
+        run.frame()
+        run.pixels_to(36)
+        run.drain()
     return run
 
 
-def bist_block(run, expect_fault=False):
+def bist_block(run, fault=None):
     # the last strobe before the start is admitted first, while its word is in flight
     run.emit(CMD_STROBE_WAIT)
     run.link(lsf.write_packet(lsf.REG_BIST_CTRL, 1))
@@ -328,7 +413,12 @@ def bist_block(run, expect_fault=False):
     run.emit(CMD_LINK_WAIT)
     run.poll(lsf.REG_STATUS, 0x3, 0x2)
     run.read(lsf.REG_BIST_CYCLES, 0, 0, READ_FIGURE_BIST)
-    run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0, READ_FAULT if expect_fault else 0)
+    if fault == "one":
+        run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0, READ_FAULT)
+    elif fault == "every":
+        run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0xFFFFFFFF)
+    else:
+        run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0)
     run.drain()
 
 
@@ -360,9 +450,14 @@ def run_bist_fault():
     run = Run("bist_fault", 5)
     run.check_id()
     run.emit(CMD_FAULT, 128)
-    bist_block(run, expect_fault=True)
+    bist_block(run, "one")
     run.emit(CMD_FAULT, 64)
-    bist_block(run, expect_fault=True)
+    bist_block(run, "one")
+
+    # a stuck bit in every macro sets all 32 flags, once through each byte compare
+    for byte in range(8):
+        run.emit(CMD_FAULT, byte << 16)
+        bist_block(run, "every")
     run.emit(CMD_FAULT_CLEAR)
     return run
 
@@ -408,15 +503,19 @@ def run_config():
     run.check_id()
 
     # shadow tables using tile rows 2 and 3, written during video
+    # every weight differs from the active one, so an entry applied early shows
     second_col = dense_column_table(rng, offset=1)
+    second_col = [(c, (w + 1) % 17 if w == col_table[x][1] else w)
+                  for x, (c, w) in enumerate(second_col)]
     second_row = [2 if y < 20 else 3 for y in range(lsf.ZONE_ROWS)]
     run.load_tables(second_col, second_row, 12)
     run.pixels_to(100)
     run.sync()
+    run.pixels_to(420)
 
     # a frame without commit keeps the active tables
     run.frame()
-    run.pixels_to(150)
+    run.pixels_to(960)
     run.line()
     run.pixels_to(50)
 
@@ -457,13 +556,77 @@ def run_config():
     run.drain()
     run.clear_errors()
     run.check_errors()
+
+    table_sweep(run, rng, second_col)
+    out_of_range_video(run, rng)
     return run
+
+
+def apply_tables(run, col_table, row_table, shift):
+    """Commit new tables, take them at a frame, then read back the error bits."""
+    run.update_tables(col_table, row_table, shift)
+    run.commit()
+    run.frame()
+    run.emit(CMD_STROBE_WAIT)
+    run.emit(CMD_IDLE, 20)
+    run.clear_errors()
+    run.check_errors()
+
+
+def table_sweep(run, rng, col_table):
+    """One break of the table rules at a time, at every zone row and column."""
+    run.emit(CMD_STROBE_GAP, 0)
+    run.emit(CMD_LINK_GAP, 0)
+
+    # rows: a step of two at each row, and a short run that ends at each row
+    for kind in ("step", "run"):
+        for row in range(2 if kind == "run" else 1, lsf.ZONE_ROWS):
+            rows = row_violation(rng, row, kind)
+            assert lsf.row_table_error(rows), (kind, row)
+            apply_tables(run, col_table, rows, 13)
+
+    # legal row tables with changes at random rows
+    for _ in range(12):
+        rows = random_row_table(rng)
+        assert not lsf.row_table_error(rows)
+        apply_tables(run, col_table, rows, 13)
+    legal_rows = rows
+
+    # columns: one kind of break at each column, and all four near the edges of
+    # the stripes' ranges
+    kinds = ["tile", "weight", "step", "run"]
+    for column in range(lsf.ZONE_COLUMNS):
+        near_edge = column % 16 in (13, 14, 15, 0, 1, 2)
+        for kind in kinds if near_edge else [kinds[column % 4]]:
+            columns = column_violation(rng, column, kind)
+            if not any(lsf.column_table_error(columns, stripe) for stripe in range(4)):
+                continue
+            apply_tables(run, columns, legal_rows, 13)
+
+
+def out_of_range_video(run, rng):
+    """Column entries over 4 and weights over 16 read as 4 and 16 in the windows."""
+    columns = dense_column_table(rng, offset=2)
+    for x in range(0, lsf.ZONE_COLUMNS, 3):
+        c, w = columns[x]
+        if x % 2:
+            columns[x] = (int(rng.integers(5, 8)), w)
+        else:
+            columns[x] = (c, int(rng.integers(17, 32)))
+    rows = random_row_table(rng)
+    apply_tables(run, columns, rows, 12)
+    for line in (0, 1, 400):
+        while run.model.line < line:
+            run.line()
+        run.pixels_to(960)
+    run.drain()
+    run.check_errors()
 
 
 def run_reset():
     run = Run("reset", 7)
     rng = np.random.default_rng(17)
-    kernels = random_kernels(rng)
+    kernels = random_kernels(rng, 0, 63)
     levels = random_levels(rng)
     col_table = [(0 if x < 30 else 1, int(rng.integers(0, 17))) for x in range(64)]
     row_table = [0] * lsf.ZONE_ROWS
@@ -477,9 +640,17 @@ def run_reset():
     run.frame()
     run.pixels_to(100)
 
+    # small levels in buffer 0, which is the front buffer when reset comes
+    run.load_levels(random_levels(rng, 0, 15))
+    run.commit()
+    run.frame()
+    run.pixels_to(100)
+    run.drain()
+
     # reset at a random cycle of traffic on the link, the strobes and the streams
     run.emit(CMD_RESET_ARM, (8 << 32) | (400 << 16) | 20)
     run.load_kernels(kernels, [0, 1, 2])
+    run.load_levels(random_levels(rng))
     for _ in range(6):
         run.line()
         run.pixels_to(200)
@@ -491,6 +662,20 @@ def run_reset():
     run.pixel()
     run.emit(CMD_STALL_MODE, 0)
     run.emit(CMD_LINK_GAP, 0)
+
+    # without a commit, video uses buffer 0, the kernels held and the cleared tables
+    run.emit(CMD_LATENCY, 1)
+    run.pixels_to(960)
+    for line in (1, 95, 400):
+        while run.model.line < line:
+            run.line()
+        run.pixels_to(120)
+    run.frame()
+    run.pixels_to(120)
+    run.drain()
+    run.read(lsf.REG_ERROR, 0xFFFFFFFF, 0)
+    run.read(lsf.REG_STATUS, 0xF, 0x0)
+    run.emit(CMD_LATENCY, 0)
     small = random_kernels(rng, 0, 15)
     small_levels = random_levels(rng, 0, 15)
     small_levels[5:8, 10:30] = 4095
@@ -524,18 +709,32 @@ def run_edges():
     configure(run, kernels, levels, col_table, row_table, shift_for(4095, 255))
     run.emit(CMD_LATENCY, 1)
     run.frame()
+
+    # whole lines at the panel edges, and the start of one line at each window row
     targets = [0, 31, 92, 1001, 2069, 2131, 2159]
+    bursts = [60 * y + 30 for y in range(36)]
     line = 0
-    for target in targets:
+    for target in sorted(set(targets + bursts)):
         while line < target:
             run.line()
             line += 1
-        run.pixels_to(965)
+        run.pixels_to(965 if target in targets else 64)
 
     # the line counter stays at the panel's last line
     for _ in range(5):
         run.line()
     run.pixels_to(30)
+
+    # a random legal row table over every window row
+    run.update_tables(col_table, random_row_table(rng), shift_for(4095, 255))
+    run.commit()
+    run.frame()
+    line = 0
+    for target in bursts:
+        while line < target:
+            run.line()
+            line += 1
+        run.pixels_to(64)
     run.drain()
     return run
 

@@ -206,18 +206,19 @@ def kernel_word_packets(kernel, position, taps):
 class Larch:
     """State seen at the ports: level sets, tables, kernels, strobe counters.
 
-    Contents that the interface leaves undefined (after reset or BIST) are
+    Contents that the interface leaves undefined (after power-up or BIST) are
     tracked, and a field word computed from them is returned as None.
     """
 
     def __init__(self):
-        self.reset()
-
-    def reset(self):
         self.kernels = np.zeros((KERNELS, POSITIONS, TAPS), dtype=np.int64)
         self.kernel_defined = np.zeros((KERNELS, POSITIONS), dtype=bool)
         self.buffers = np.zeros((2, ZONE_ROWS, ZONE_COLUMNS), dtype=np.int64)
         self.buffer_defined = np.zeros((2, ZONE_ROWS, ZONE_COLUMNS), dtype=bool)
+        self.reset()
+
+    def reset(self):
+        """Reset leaves the kernels and both level buffers as they were."""
         self.front = 0
         self.quarters = [None, None, None]
         self.shadow_columns = [(0, 0)] * ZONE_COLUMNS

@@ -296,6 +296,20 @@ module larch_lsf_tb;
       fail($sformatf("cannot tell the stripe of %s", fault_instance));
   endfunction
 
+  // One read bit stuck in every macro model, in the given byte of the word, so
+  // that every fail flag must set through that byte's compare. Odd seeds take
+  // the byte from the low half of a kernel word and even seeds from the high
+  // half, so the two seeds reach every byte. A level word takes the low half.
+  function automatic void place_fault_everywhere(int byte_index);
+    if (macro_paths.size() != 32)
+      fail($sformatf("%0d macro models registered, expected 32", macro_paths.size()));
+    fault_every = 1'b1;
+    fault_bit = 8 * (byte_index % 8) + (seed % 2 == 0 ? 64 : 0) + $urandom() % 8;
+    fault_value = 1'($urandom() % 2);
+    $display("fault: every macro read bit %0d (mod 64 in a level word) stuck at %0d", fault_bit,
+             fault_value);
+  endfunction
+
   function automatic void check_fault_flags(logic [31:0] flags);
     int count;
     int bit_index;
@@ -705,11 +719,15 @@ module larch_lsf_tb;
       CMD_SEGMENT:
         return 1'b0;
       CMD_FAULT: begin
-        place_fault(int'(argument[15:0]));
+        if (argument[15:0] == 16'd0)
+          place_fault_everywhere(int'(argument[23:16]));
+        else
+          place_fault(int'(argument[15:0]));
         return 1'b1;
       end
       CMD_FAULT_CLEAR: begin
         fault_instance = "";
+        fault_every = 1'b0;
         return 1'b1;
       end
       CMD_MEASURE_START: begin

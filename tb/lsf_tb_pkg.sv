@@ -8,6 +8,7 @@ package lsf_tb_pkg;
   string macro_paths[$];
   int macro_widths[$];
   string fault_instance = "";
+  bit fault_every = 1'b0;
   int fault_bit = 0;
   bit fault_value = 1'b0;
 

@@ -214,3 +214,47 @@ def test_level_sets_and_strobes():
     # BIST leaves every word undefined
     model.bist()
     assert model.pixel() == [None] * 4
+
+
+def test_reset_keeps_macros():
+    model = lsf.Larch()
+    rng = np.random.default_rng(5)
+    kernels = rng.integers(0, 256, size=(lsf.KERNELS, lsf.POSITIONS, lsf.TAPS))
+    for k in range(lsf.KERNELS):
+        for p in range(lsf.POSITIONS):
+            for word in lsf.kernel_word_packets(k, p, kernels[k][p]):
+                model.packet(word)
+    sets = [rng.integers(0, 4096, size=(lsf.ZONE_ROWS, lsf.ZONE_COLUMNS)) for _ in range(2)]
+    columns = [(1, 5)] * lsf.ZONE_COLUMNS
+    for levels in sets:
+        for y in range(lsf.ZONE_ROWS):
+            for g in range(16):
+                model.packet(lsf.level_packet(y, g, levels[y][4 * g:4 * g + 4]))
+        for x in range(lsf.ZONE_COLUMNS):
+            model.packet(lsf.column_entry_packet(x, *columns[x]))
+        model.packet(lsf.shift_packet(12))
+        model.packet(lsf.commit_packet())
+        model.frame()
+
+    # the second set is in buffer 0, which is the front buffer again after reset
+    assert model.front == 0
+    model.frame()
+    model.pixel()
+    before = model.pixel()
+    assert before == [lsf.field(sets[1], columns, [0] * lsf.ZONE_ROWS, kernels, 12, s, 1, 0)
+                      for s in range(4)]
+
+    # after reset the tables and the shift are 0, so every zone takes kernel 0's taps
+    model.reset()
+    zero_columns, zero_rows = zero_tables()
+    model.pixel()
+    after = model.pixel()
+    assert after == [lsf.field(sets[1], zero_columns, zero_rows, kernels, 0, s, 1, 0)
+                     for s in range(4)]
+    assert after != before
+
+    # a commit after reset makes buffer 1 the front
+    model.packet(lsf.commit_packet())
+    model.frame()
+    assert model.pixel() == [lsf.field(sets[0], zero_columns, zero_rows, kernels, 0, s, 0, 0)
+                             for s in range(4)]

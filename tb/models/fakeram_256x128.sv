@@ -28,6 +28,7 @@ module fakeram_256x128
 
    import lsf_tb_pkg::register_macro;
    import lsf_tb_pkg::fault_instance;
+   import lsf_tb_pkg::fault_every;
    import lsf_tb_pkg::fault_bit;
    import lsf_tb_pkg::fault_value;
 
@@ -36,11 +37,11 @@ module fakeram_256x128
       index = register_macro(path, BITS);
    end
 
-   // stuck read bit when this instance is the faulted one
+   // stuck read bit when this instance is the faulted one, or every one is
    function automatic [BITS-1:0] faulted(input [BITS-1:0] word);
       reg [BITS-1:0] result;
       result = word;
-      if (fault_instance == path)
+      if (fault_every || fault_instance == path)
          result[fault_bit % BITS] = fault_value;
       return result;
    endfunction
