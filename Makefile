@@ -30,7 +30,7 @@ endef
 STRIPE := $(LSF_BUILD)/lsf_stripe
 TOP := $(LSF_BUILD)/larch_lsf
 
-.PHONY: stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-check top-synth top-floorplan top-place flow-ci clean-flow
+.PHONY: test stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-cts stripe-route stripe-gds stripe-views stripe-check top-synth top-floorplan top-place flow-ci clean-flow
 
 stripe-synth:
 	$(call orfs,lsf_stripe,synth)
@@ -42,6 +42,25 @@ stripe-floorplan: stripe-synth
 
 stripe-place: stripe-floorplan
 	$(call orfs,lsf_stripe,place)
+
+stripe-cts: stripe-place
+	$(call orfs,lsf_stripe,cts)
+
+stripe-route: stripe-cts
+	$(call orfs,lsf_stripe,route)
+
+stripe-gds: stripe-route
+	$(call orfs,lsf_stripe,finish)
+
+# hand-off views of the routed stripe, one openroad session a corner
+STRIPE_VIEWS := $(STRIPE)/views
+stripe-views: stripe-gds
+	$(call orfs,lsf_stripe,run RUN_SCRIPT=$(LSF_ROOT)/flow/lsf_stripe/views.tcl RUN_LOG_NAME_STEM=views_slow LSF_VIEW_CORNER=slow LSF_VIEWS=$(STRIPE_VIEWS))
+	$(call orfs,lsf_stripe,run RUN_SCRIPT=$(LSF_ROOT)/flow/lsf_stripe/views.tcl RUN_LOG_NAME_STEM=views_fast LSF_VIEW_CORNER=fast LSF_VIEWS=$(STRIPE_VIEWS))
+	$(call orfs,lsf_stripe,run RUN_SCRIPT=$(LSF_ROOT)/flow/lsf_stripe/views.tcl RUN_LOG_NAME_STEM=views_typical LSF_VIEW_CORNER=typical LSF_VIEWS=$(STRIPE_VIEWS))
+	cp $(STRIPE)/results/6_final.v $(STRIPE_VIEWS)/lsf_stripe.v
+	cp $(STRIPE)/results/6_final.spef $(STRIPE_VIEWS)/lsf_stripe.spef
+	cp $(STRIPE)/results/6_final.gds $(STRIPE_VIEWS)/lsf_stripe.gds
 
 # the top starts from an abstract of the stripe's latest database
 stripe-abstract: stripe-floorplan
@@ -55,6 +74,7 @@ stripe-check:
 # the top reads the stripe as a black box with the ports of its netlist; slang's own black box carries
 # the stripe's local parameters, which OpenROAD's Verilog reader refuses
 top-synth: stripe-abstract
+	mkdir -p $(TOP)
 	yosys -q -p "read_verilog -lib $(STRIPE)/results/1_2_yosys.v; write_verilog -blackboxes $(TOP)/lsf_stripe_stub.v"
 	$(call orfs,larch_lsf,synth)
 
@@ -65,7 +85,14 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call orfs,larch_lsf,place)
 
+# the test command: the model's unit tests, then the bench on the RTL through sign-off at both levels
+test:
+	$(PYTHON) -m pytest -q tests
+	signoff run signoff/lsf_stripe.toml --only lock,design,bench -j 4 --out build/signoff/test_lsf_stripe
+	signoff run signoff/larch_lsf.toml --only lock,design,bench -j 4 --out build/signoff/test_larch_lsf
+
 clean-flow:
 	rm -rf $(STRIPE) $(TOP)
 
 -include mk/bench.mk
+-include mk/checks.mk

@@ -13,7 +13,16 @@ proc net_of {block iterm name} {
   return $net
 }
 
-# scan flops, north to south
+# Chains start and end on the edge that holds the scan pins (SCAN_PIN_EDGE, west or north). The flops
+# are cut into bands that run away from that edge, one band a chain, taken along the edge.
+set pin_edge [expr {[info exists ::env(SCAN_PIN_EDGE)] ? $::env(SCAN_PIN_EDGE) : "west"}]
+if {$pin_edge eq "north"} {
+  lassign {1 -increasing 2 -decreasing -increasing} across band_order along away back
+} else {
+  lassign {2 -decreasing 1 -increasing -decreasing} across band_order along away back
+}
+
+# scan flops in band order
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -21,20 +30,21 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
-set flops [lsort -integer -decreasing -index 2 $flops]
+set flops [lsort -integer $band_order -index $across $flops]
 set total [llength $flops]
 if {$total < $chains} { utl::error FLW 901 "scan stitch: $total scan flops for $chains chains" }
 
-# chains by the height of their scan_in pins, north first
+# chains by the place of their scan_in pins along the edge, in band order
 set ports {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set bit [expr {$first_bit + $chain}]
   set scan_in [$block findBTerm "$in_port\[$bit\]"]
   set scan_out [$block findBTerm "$out_port\[$bit\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} { utl::error FLW 902 "scan stitch: no port $in_port\[$bit\] or $out_port\[$bit\]" }
-  lappend ports [list $chain [[$scan_in getBBox] yMin] $scan_in $scan_out]
+  set pin_box [$scan_in getBBox]
+  lappend ports [list $chain [expr {$across == 1 ? [$pin_box xMin] : [$pin_box yMin]}] $scan_in $scan_out]
 }
-set ports [lsort -integer -decreasing -index 1 $ports]
+set ports [lsort -integer $band_order -index 1 $ports]
 
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -47,11 +57,11 @@ foreach port $ports {
   set members [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # out along the upper half of the band from the west, back along the lower half, so both ends lie on the pin edge
+  # out from the pin edge along the first half of the band, back along the second half, so both ends lie on the pin edge
   set half [expr {$length / 2}]
-  set upper [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-  set lower [lsort -integer -decreasing -index 1 [lrange $members $half end]]
-  set order [concat $upper $lower]
+  set outward [lsort -integer $away -index $along [lrange $members 0 [expr {$half - 1}]]]
+  set inward [lsort -integer $back -index $along [lrange $members $half end]]
+  set order [concat $outward $inward]
 
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {

@@ -48,12 +48,55 @@ stripes.
      - not run
      - not run
      - 1,057
+   * - stripe_cts_1
+     - bc1e68e
+     - clock tree
+     - +45.2
+     - 0
+     - +14.1
+     - not run
+     - not run
+     - 5,587
+   * - stripe_route_1
+     - bc1e68e
+     - GDS
+     - +51.6
+     - 0
+     - +7.5
+     - 0 (global route)
+     - 0 (router)
+     - 5,613
+   * - stripe_route_2
+     - bc1e68e
+     - GDS, sign-off
+     - +25.7
+     - 0
+     - +10.7
+     - 0 (global route)
+     - 0
+     - 5,612
+   * - top_place_2
+     - bc1e68e
+     - detailed placement
+     - -131.9
+     - -27,343
+     - not read
+     - not run
+     - not run
+     - 1,076
 
 Hold is shown before the clock tree and before hold repair, so its negative
-figures are expected at this stage. No run has reached clock tree synthesis,
-routing or DRC yet.
+figures are expected at this stage. From the clock tree on, the stripe's runs
+load the slow and fast corners with propagated clocks, and hold is that of the
+fast corner. ``stripe_route_1`` reads extracted parasitics, and its DRC count
+is the router's. ``stripe_route_2`` gives sign-off's figures, with the deck's
+DRC. The commit of the last four runs is the one their flow changes were made
+on.
 
-Records: ``stripe_place_1.rst``, ``stripe_place_2.rst`` and
-``top_place_1.rst``. Pictures: ``stripe_placed.png`` (cells of the placed
-stripe, pin edge on the west) and ``stripe_placed_congestion.png``
-(estimated routing congestion of the same database).
+Records: ``stripe_place_1.rst``, ``stripe_place_2.rst``, ``top_place_1.rst``,
+``stripe_cts_1.rst``, ``stripe_route_1.rst``, ``stripe_route_2.rst`` and
+``top_place_2.rst``.
+Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
+west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
+same database) and ``stripe_routed.png`` (the routed stripe of
+``stripe_route_2``).

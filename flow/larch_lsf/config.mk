@@ -33,7 +33,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(LSF_ROOT)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LSF_ROOT)/flow/larch_lsf/port_registers.tcl
+export LSF_PINNED_PORTS = fs_*
+export POST_GLOBAL_PLACE_TCL = $(LSF_ROOT)/flow/larch_lsf/global_place.tcl
 
 # scan: the spine's four chains; the reset synchronizer's first stage stays out of them
 export SCAN_CHAINS = 4
@@ -42,4 +44,5 @@ export SCAN_IN = tst_si
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_OUT = tst_so
 export SCAN_FIRST = 48
+export SCAN_PIN_EDGE = north
 export SCAN_SKIP = *first_stage*

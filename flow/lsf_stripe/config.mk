@@ -40,3 +40,29 @@ export SCAN_IN = scan_in
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_OUT = scan_out
 export SCAN_FIRST = 0
+
+# timing corners: the fakeram's typical view stands in at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# every path to or from a macro pin must keep 40 ps of setup slack, so setup is repaired to 45
+export SETUP_SLACK_MARGIN = 45
+# the top's flat timing reads hold inside a block a few ps worse than the block alone
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree: repair follows in POST_CTS_TCL, once the constraints are read again against the built tree
+export PRE_CTS_TCL = $(LSF_ROOT)/flow/lsf_stripe/pre_cts.tcl
+export POST_CTS_TCL = $(LSF_ROOT)/flow/lsf_stripe/post_cts.tcl
+export LSF_FLOW_SDC = $(LSF_ROOT)/flow/lsf_stripe/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Extraction reads the slew of long high-fanout nets about 10% above the global route estimate, and
+# the fast and typical views limit it to 320 ps, so slew is repaired with a margin.
+export SLEW_MARGIN = 20
+
+# routing and final report; the stock metrics are replaced by the hooks' own corner reports
+export SKIP_REPORT_METRICS = 1
+export POST_FINAL_REPORT_TCL = $(LSF_ROOT)/flow/lsf_stripe/final_report.tcl
