@@ -448,9 +448,14 @@ and wire that the spine places there.
 Power and routing
 -----------------
 
-Stripes route signals on M1 to M6. Their grid has M1 and M2 rails, M5 straps
-over the macros to reach their M4 supply pins, and M6 straps that are the
-stripe's supply pins. The top routes signals up to M7 and carries power on M7
+Stripes route signals on M1 to M6. Their grid has M1 and M2 rails on every
+row, M5 straps 2.7 um apart over the standard cells and 2.6 um apart over the
+macros, where they cross the macros' M4 supply pins, and M6 straps 5.4 um
+apart that are the stripe's supply pins. The M5 pitch comes from the drop: at
+5.4 um the rails between the straps dropped 0.46% on VDD and 0.51% on VSS
+under the clock buffers of the pin channels (run ``stripe_route_1``), over
+the stripe's share of 0.4%, and at 2.7 um the drop is 0.20% (run
+``stripe_route_2``). The top routes signals up to M7 and carries power on M7
 to M9, with M7 joining the stripes' M6 and M8 and M9 as the main mesh. For IR
 analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64 3 mW. The 2% drop
 is shared as 0.4% inside a stripe and 1.6% at the top, and the top is fed at

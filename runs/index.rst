@@ -49,7 +49,7 @@ stripes.
      - not run
      - 1,057
    * - stripe_cts_1
-     - bc1e68e
+     - f1a2b28
      - clock tree
      - +45.2
      - 0
@@ -58,7 +58,7 @@ stripes.
      - not run
      - 5,587
    * - stripe_route_1
-     - bc1e68e
+     - f1a2b28
      - GDS
      - +51.6
      - 0
@@ -67,7 +67,7 @@ stripes.
      - 0 (router)
      - 5,613
    * - stripe_route_2
-     - bc1e68e
+     - f1a2b28
      - GDS, sign-off
      - +25.7
      - 0
@@ -76,7 +76,7 @@ stripes.
      - 0
      - 5,612
    * - top_place_2
-     - bc1e68e
+     - f1a2b28
      - detailed placement
      - -131.9
      - -27,343
@@ -90,8 +90,8 @@ figures are expected at this stage. From the clock tree on, the stripe's runs
 load the slow and fast corners with propagated clocks, and hold is that of the
 fast corner. ``stripe_route_1`` reads extracted parasitics, and its DRC count
 is the router's. ``stripe_route_2`` gives sign-off's figures, with the deck's
-DRC. The commit of the last four runs is the one their flow changes were made
-on.
+DRC. The last four runs were made with the flow as committed in f1a2b28, on
+the RTL of 566edd7, which is unchanged since.
 
 Records: ``stripe_place_1.rst``, ``stripe_place_2.rst``, ``top_place_1.rst``,
 ``stripe_cts_1.rst``, ``stripe_route_1.rst``, ``stripe_route_2.rst`` and

@@ -32,6 +32,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LSF_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(LSF_ROOT)/flow/lsf_stripe/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LSF_ROOT)/flow/connect_supplies.tcl
 
 # scan: twelve chains from scan_in to scan_out, swapped in before the floorplan and stitched after global placement
 export SCAN_CHAINS = 12
@@ -58,6 +59,11 @@ export POST_CTS_TCL = $(LSF_ROOT)/flow/lsf_stripe/post_cts.tcl
 export LSF_FLOW_SDC = $(LSF_ROOT)/flow/lsf_stripe/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The gated write clock of level buffer 1 reached its sinks over 34 um leaf nets in clusters of
+# 24, and one clock pin read 61.5 ps of slew at the typical corner against 60. Smaller clusters
+# keep every leaf net short.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
 
 # Extraction reads the slew of long high-fanout nets about 10% above the global route estimate, and
 # the fast and typical views limit it to 320 ps, so slew is repaired with a margin.
