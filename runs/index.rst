@@ -84,6 +84,15 @@ stripes.
      - not run
      - not run
      - 1,076
+   * - stripe_route_3
+     - 6575715
+     - GDS, sign-off
+     - +62.4
+     - 0
+     - +6.5
+     - 0 (global route)
+     - 0
+     - 5,499
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the stripe's runs
@@ -94,9 +103,9 @@ DRC. The last four runs were made with the flow as committed in f1a2b28, on
 the RTL of 566edd7, which is unchanged since.
 
 Records: ``stripe_place_1.rst``, ``stripe_place_2.rst``, ``top_place_1.rst``,
-``stripe_cts_1.rst``, ``stripe_route_1.rst``, ``stripe_route_2.rst`` and
-``top_place_2.rst``.
+``stripe_cts_1.rst``, ``stripe_route_1.rst``, ``stripe_route_2.rst``, ``stripe_route_3.rst`` and
+``top_place_2.rst``. ``checks.rst`` records the project's own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
 same database) and ``stripe_routed.png`` (the routed stripe of
-``stripe_route_2``).
+``stripe_route_3``).
