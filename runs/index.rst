@@ -102,9 +102,8 @@ is the router's. ``stripe_route_2`` gives sign-off's figures, with the deck's
 DRC. The last four runs were made with the flow as committed in f1a2b28, on
 the RTL of 566edd7, which is unchanged since.
 
-Records: ``stripe_place_1.rst``, ``stripe_place_2.rst``, ``top_place_1.rst``,
-``stripe_cts_1.rst``, ``stripe_route_1.rst``, ``stripe_route_2.rst``, ``stripe_route_3.rst`` and
-``top_place_2.rst``. ``checks.rst`` records the project's own checks.
+Each run in the table has a record in this folder under its own name, and
+the record of the project's own checks is titled Own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
 same database) and ``stripe_routed.png`` (the routed stripe of
