@@ -30,7 +30,7 @@ endef
 STRIPE := $(LSF_BUILD)/lsf_stripe
 TOP := $(LSF_BUILD)/larch_lsf
 
-.PHONY: test stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-cts stripe-route stripe-eco stripe-gds stripe-views stripe-early-views stripe-check top-synth top-floorplan top-place top-cts top-route top-gds top-ir flow-ci clean-flow
+.PHONY: test stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-cts stripe-route stripe-eco stripe-gds stripe-views stripe-early-views stripe-check top-synth top-floorplan top-place top-cts top-route top-gds flow-ci clean-flow
 
 stripe-synth:
 	$(call orfs,lsf_stripe,synth)
@@ -120,10 +120,6 @@ top-route: top-cts
 
 top-gds: top-route
 	$(call orfs,larch_lsf,finish)
-
-# the top's static drop, from a configuration without the fakeram power figures of the locked limits
-top-ir:
-	signoff run signoff/larch_lsf_ir.toml --only power,ir --out build/signoff/top_ir
 
 # the test command: the model's unit tests, then the bench on the RTL through sign-off at both levels
 test:

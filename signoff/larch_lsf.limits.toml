@@ -47,10 +47,6 @@ modes = ["shift"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
-[power]
-macro_mw.fakeram_256x128 = 5.0
-macro_mw.fakeram_256x64 = 3.0
-
 [[goal]]
 figure = "bench_edge_peak_pct"
 min = 70
@@ -70,3 +66,7 @@ max = 3
 [[goal]]
 figure = "bench_bist_cycles"
 max = 40000
+
+[[goal]]
+figure = "die_area_um2"
+max = 130010
