@@ -2,10 +2,117 @@ Larch-LSF integration notes
 ===========================
 
 Larch-LSF is delivered as the hardened top ``larch_lsf`` with four copies of
-the hardened stripe ``lsf_stripe`` inside it. These notes state what the SoC
-around it must provide. The ports, packets and registers are specified in the
-interface document, and the function, floorplan and clocking in the
-specification.
+the hardened stripe ``lsf_stripe`` inside it. These notes give what the SoC
+around it needs to place, supply, clock, time and test it. The ports, packets
+and registers are specified in the interface document, and the function,
+floorplan and clocking in the specification.
+
+Each figure names the run that made it. The stripe's figures come from run
+``stripe_eco_1``, the stripe's signed-off database and hand-off views, and the
+top's from run ``top_route_5``, the latest routed top. Figures that rest on the
+fakeram macros' typical-only views are estimates, as the last section states.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 299.808 x 433.620 um, with the core inset by
+1.080 um on every side. The stripes stand in its middle, the west pair
+mirrored, and the spine's two heads take 15.12 um bands along the north and
+south edges. The block uses the routing layers up to M7 for signals and M8
+and M9 for power, and its M9 straps run over the whole outline.
+
+Every signal pin is on M5, on the north or the south edge. There are 208
+pins on the north edge, 1.296 um apart from x = 15.756 um to 284.028 um, and 65
+on the south edge, 4.128 um apart from x = 17.772 um to 281.964 um. Positions
+are measured from the south-west corner. The order below is the one that the
+floorplan script writes at this commit. Run ``top_route_5`` had the same
+pitches and the same south edge, but the clocks and ``tst_mode`` at the west
+end of the test access ports, x = 80.556 to 83.148 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 8 38
+
+   * - interface
+     - ports
+     - edge
+     - position along the edge, west to east
+   * - reset
+     - ``rst_n``
+     - north
+     - west end, before the level link
+   * - level link
+     - ``lk_valid``, ``lk_ready``, ``lk_data[63:0]``, ``lk_rsp_valid``,
+       ``lk_rsp_data[31:0]``
+     - north
+     - ``lk_valid``, ``lk_ready`` and ``lk_data[63:17]`` at the west end,
+       ``lk_data[16:0]`` and the response at the east end
+   * - clocks and test mode
+     - ``clk``, ``scan_clk``, ``tst_mode``
+     - north
+     - middle, above the spine trunk, x = 147.948 to 150.540 um
+   * - test access
+     - ``tst_si[51:0]``, ``tst_so[51:0]``, ``tst_scan_en``
+     - north
+     - the 48 stripe chains either side of the clocks, stripes 0 and 1 to
+       the west and 3 and 2 to the east, the four spine chains beside them,
+       ``tst_scan_en`` at the east end
+   * - stripe timing
+     - ``st_frame``, ``st_line``, ``st_pixel``, ``st_ready``
+     - south
+     - middle, x = 141.612 to 153.996 um
+   * - field streams
+     - ``fs_valid[3:0]``, ``fs_data0[13:0]`` to ``fs_data3[13:0]``,
+       ``fs_stall``
+     - south
+     - streams 0 and 1 to the west of the stripe timing, 2 and 3 to the
+       east, ``fs_stall`` at x = 158.124 um beside ``st_ready``
+
+Power
+-----
+
+The stripes carry their supply pins on M6. The top joins them with M7 straps
+and carries its mesh on M8 and M9, and the SoC's supply reaches it on M9. The
+static drop budget of the requirements, 2% of the supply, is shared as 0.4%
+inside a stripe and 1.6% at the top. The top's share holds only with supply
+bumps on M9 no more than 40 um apart in both directions over the whole
+outline, for each rail, because the block draws about 2.2 W/mm2 (288.6 mW in
+0.130 mm2, the estimate below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - figure
+     - value
+     - source
+   * - M7 straps, each rail
+     - 0.544 um wide, 5.148 um apart, vertical, over the stripes' M6 pins
+     - database of run ``top_route_5``
+   * - M8 straps, each rail
+     - 1.6 um wide, 5.4 um apart, horizontal, a VDD and a VSS strap over
+       each pair of the stripes' M6 pins
+     - database of run ``top_route_5``
+   * - M9 straps, each rail
+     - 2.0 um wide, 10 um apart, vertical, VSS 5 um from VDD
+     - database of run ``top_route_5``
+   * - modelled bumps
+     - 88 on VDD and 70 on VSS, a 16 um pad over one M9 strap every 40 um in
+       both directions on each rail, the VSS grid offset by half a pitch
+     - ``signoff/larch_lsf.bumps.toml``, written from the top's database
+   * - static drop, stripe
+     - 0.20% (limit 0.4%)
+     - sign-off of ``stripe_eco_1``, estimate
+   * - static drop, top
+     - 1.29% on VDD and 1.16% on VSS of 0.70 V (limit 1.6%)
+     - ``make top-ir`` on ``top_route_5``, estimate
+   * - power for the drop analysis
+     - 288.6 mW in all, 71.2 mW a stripe
+     - ``make top-ir`` on ``top_route_5`` and sign-off of ``stripe_eco_1``,
+       estimates
+
+For the drop analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64
+3 mW, the figures of the requirements.
 
 Clocks and resets
 -----------------
@@ -13,49 +120,113 @@ Clocks and resets
 ``clk`` carries ``core_clk`` at 1.0 GHz and ``scan_clk`` carries the 100 MHz
 scan shift clock. The two are asynchronous, and a clock mux in the spine
 selects ``scan_clk`` for every register and macro while ``tst_mode`` is 1.
-``tst_mode`` and ``tst_scan_en`` must be static in each mode and 0 in
-function and BIST.
+The mux is a plain AND-OR gate, so ``tst_mode`` may change only while both
+clocks are held low. ``tst_mode`` and ``tst_scan_en`` are static in each mode
+and 0 in function and BIST.
 
-``rst_n`` may be asserted and released asynchronously. It must stay low for
-at least 8 cycles of ``clk`` while ``clk`` runs. The ready outputs rise within
-16 cycles after its release.
+Every port of the level link, the stripe timing and the field streams is
+registered at its pin, in the north head for the level link and in the south
+head for the stripe timing and the field streams. The port budgets are
+counted from the mean arrival of the clock at those registers, so the SoC
+clocks its own registers that face the block that much later than the
+block's ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - clock arrival after the ``clk`` pin (ps, func mode)
+     - SS
+     - TT
+     - FF
+     - source
+   * - the top's port registers, mean
+     - 736.7
+     - not read
+     - not read
+     - sign-off of ``top_route_5``
+   * - every register of both levels, mean
+     - 750.8
+     - 557.9
+     - 447.8
+     - ``make clock-report``, ``top_route_5``
+   * - every register of both levels, earliest to latest
+     - 690.5 to 898.7
+     - 513.7 to 673.4
+     - 412.2 to 544.8
+     - ``make clock-report``, ``top_route_5``
+
+The top's port registers are spread over 110 ps at SS in run ``top_route_5``,
+which misses the limit of 50 ps, and the clock tree of the top is being built
+again. The insertion delay of the new tree is not yet measured, so the figures
+above are those of ``top_route_5``.
+
+``rst_n`` may be asserted and released asynchronously. It reaches a
+two-stage synchronizer in the spine and then every register as a synchronous
+reset. It must stay low for at least 8 cycles of ``clk`` while ``clk`` runs and
+``tst_mode`` is 0. The ready outputs are low from the third cycle after it
+falls and rise within 16 cycles after its release. A reset is also needed
+after scan shift, before function or BIST.
 
 Port timing
 -----------
 
-Every top port is registered at the pin, in the north head for the level link
-and test access and in the south head for the stripe timing and the field
-streams. The budgets below are what the block's SDC leaves to the SoC, counted
-from the mean arrival of the clock at the block's port registers.
+The budgets below are what the block's constraints leave to the SoC, as
+external input and output delays from the mean clock arrival at the port
+registers. The hold budget is 0 on every port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 12 18 18 18
 
    * - ports
      - edge
-     - external delay (input and output)
+     - func and bist
+     - shift (against ``scan_clk``)
+     - note
    * - ``lk_*``
      - north
      - 450 ps
-   * - ``tst_*``
-     - north
-     - 500 ps in shift mode, 100 ps in function and BIST
+     - 450 ps
+     -
    * - ``st_*``
      - south
      - 400 ps
+     - 400 ps
+     -
    * - ``fs_valid``, ``fs_data0`` to ``fs_data3``
      - south
      - 650 ps out
+     - 650 ps out
+     -
    * - ``fs_stall``
      - south
      - 650 ps in
+     - 650 ps in
+     - 320 ps left to its first register
+   * - ``tst_si``, ``tst_so``
+     - north
+     - 100 ps, held still
+     - 500 ps
+     - no pin register
+   * - ``tst_mode``, ``tst_scan_en``
+     - north
+     - held at 0
+     - held at 1
+     - not timed
+   * - ``rst_n``
+     - north
+     - at most 1000 ps inside, to the synchronizer
+     - the same
+     - asynchronous, no hold check
+
+``scan_clk`` is held at 0 in function and BIST, and ``clk`` in shift.
 
 Each input is assumed to be driven by a BUFx4 cell and each output to drive
 6 fF. In function and BIST the tester holds the scan data ports still, so
-``tst_si`` and ``tst_so`` keep only a nominal 100 ps there at the core
-clock. ``fs_stall`` has the 350 ps that remain, less 30 ps of uncertainty, to
-its first flop.
+``tst_si`` and ``tst_so`` keep only a nominal 100 ps there. ``fs_stall`` has
+the 350 ps that remain of the cycle, less 30 ps of uncertainty, to its first
+register.
 
 Field streams
 -------------
@@ -65,20 +236,134 @@ A field word transfers in a cycle where its ``fs_valid`` bit is high and
 this rule. A receiver that takes every valid word, or that looks at
 ``fs_stall`` in the same cycle, loses or repeats words around a stall.
 
-Power
------
+Scan
+----
 
-The stripes carry their supply pins on M6. The top joins them with M7 straps
-and carries its own mesh on M8 and M9. The 2% static drop of the requirements
-is shared as 0.4% inside a stripe and 1.6% at the top. The top's figure holds
-only with supply bumps on M9 no more than 40 um apart over the whole die, as
-the design draws about 1.7 W/mm2, and about 2.2 W/mm2 over the kernel macro
-blocks. For the drop analysis a fakeram_256x128 draws 5 mW and a
-fakeram_256x64 3 mW.
+The block has 52 scan chains of SDFH flops, 12 in each stripe and 4 in the
+spine, which shift on ``scan_clk`` at 100 MHz with ``tst_mode`` and
+``tst_scan_en`` at 1. Chain i of stripe S runs from ``tst_si[12S+i]`` to
+``tst_so[12S+i]``, and the spine's four chains from ``tst_si[48]`` to
+``tst_si[51]`` out to the same bits of ``tst_so``. The scan data ports meet the stripes' scan pins across the
+trunk without a pin register. SDFH has an inverted output only, so a chain
+inverts the data at every flop, and a chain of odd length delivers its pattern
+inverted.
 
-After BIST
-----------
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-A BIST run overwrites every macro. The host must load the kernels and a
-committed level set again before video resumes, as the interface document
-states.
+   * - figure
+     - value
+     - source
+   * - stripe chains
+     - 435 and 436 flops
+     - ``stripe_eco_1``
+   * - spine chains
+     - 314 flops each
+     - ``top_route_5``
+   * - one load or unload at 100 MHz
+     - 436 cycles, 4.36 us
+     -
+
+``tst_scan_en`` is held constant in every mode of the constraints, and only
+shift mode is constrained, so the capture cycles of a test pattern are not
+timed. It reaches every scan flop and clock gate directly, without a
+register. In a flat OpenSTA session on run ``top_route_5`` with the stripes of
+run ``stripe_eco_1``, the shift constraints and ``tst_scan_en`` timed from
+``scan_clk`` at its pin, a change of ``tst_scan_en`` met setup at the next
+rising edge of ``scan_clk`` when it came up to 9.78 ns after an edge (SS), and
+met hold when it came at least 0.63 ns after the edge (SS, 0.39 ns at FF). A
+tester that changes ``tst_scan_en`` on the falling edge of ``scan_clk`` meets
+both.
+
+BIST
+----
+
+BIST runs on the core clock with ``tst_mode`` and ``tst_scan_en`` at 0, and is
+started and read through the level link. The packets are 64-bit link words,
+opcode in bits 63 to 60 and register address in bits 59 to 52.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - step
+     - link word
+     - meaning
+   * - 1
+     - ``0x4080_0000_0000_0001``
+     - WRITE 1 to BIST_CTRL. The block stops admitting strobes, lets every
+       admitted word out on its stream, and runs March C- over eight data
+       backgrounds on all 32 macros in parallel.
+   * - 2
+     - ``0x5010_0000_0000_0000``
+     - READ STATUS, repeated until bits 1 and 0 read 10 (done, not busy).
+   * - 3
+     - ``0x5030_0000_0000_0000``
+     - READ BIST_FAIL. Bit 8S+m set means macro m of stripe S failed.
+       Macros 0 to 5 are the kernel macros
+       (``u_stripeS/u_kernel_store.g_macro[m]``), 6 and 7 the level buffers
+       0 and 1 (``u_stripeS/u_level_store.g_buffer[m-6]``).
+   * - 4
+     - ``0x5040_0000_0000_0000``
+     - READ BIST_CYCLES, the length of the run, if wanted.
+   * - 5
+     - 6,144 KERNEL, 101 TABLE and 576 LEVEL words, then a COMMIT
+     - The reload. BIST overwrites every macro, so kernels and a committed
+       level set are loaded again, and a frame strobe then takes the commit.
+       The reload may be sent during the run, since the block holds it
+       until the run ends.
+
+A run takes 20,529 cycles from the decode of the start when the streams are
+empty, 20.5 us at 1.0 GHz, against the limit of 40,000. The count is the same
+in the RTL bench (``test=bist``) and in the gate-level simulations of the
+final netlists of runs ``stripe_eco_1`` and ``top_route_5`` at sign-off. A
+receiver that holds ``fs_stall`` high delays the march for as long as a word
+waits. The reload takes about 6,800 cycles more at one link word a cycle. A
+reset during a run stops it and leaves every macro's contents undefined.
+
+Views and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - contents
+   * - ``lsf_stripe.lef``
+     - abstract of the stripe, 142.398 x 198.72 um, 143 signal pins on M4 on
+       the west edge, supply pins on M6
+   * - ``lsf_stripe_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the routed stripe at SS 0.63 V 100 C, TT 0.70 V 25 C
+       and FF 0.77 V 0 C, written from its extracted parasitics
+   * - ``lsf_stripe.v``, ``lsf_stripe.spef``, ``lsf_stripe.gds``,
+       ``lsf_stripe.sdc``
+     - final netlist, parasitics, layout and constraints of the stripe
+   * - the top
+     - run ``top_route_5`` has the routed database, netlist, parasitics, GDS
+       and constraints of ``larch_lsf``. Its own abstract and timing models
+       are not yet written.
+
+The stripe's views are those of run ``stripe_eco_1`` and are built by ``make
+stripe-views``. The ASAP7 cells have views at the three corners, and the
+fakeram macros at TT only. The timing runs therefore use the typical fakeram
+view at every corner, with a derate of 10% on the macros instead of the 5% on
+cells and wires.
+
+Estimates
+---------
+
+The fakeram macros have a typical view only, and their power is given by the
+requirements rather than by a view. These figures rest on them and are
+estimates:
+
+- every setup and hold slack of a path into or out of a macro, at both levels
+  and in flat timing, and so the memory-path slack (78.1 ps out of a level
+  macro and 145.8 ps into a kernel macro at SS, ``top_route_5``);
+- the clock arrival at the macros' clock pins and the share of the insertion
+  delay that their pin load adds;
+- the power and the static drop figures above.
+
+Figures of paths between registers alone, the clock slew, the port budgets,
+the BIST cycle count and the scan figures do not depend on the fakeram views.

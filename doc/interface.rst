@@ -110,9 +110,12 @@ Level link
 
 A word transfers in a cycle where ``lk_valid`` and ``lk_ready`` are both high.
 ``lk_ready`` does not depend on ``lk_valid`` in the same cycle. Words enter an
-8-entry input FIFO and are decoded in order, one a cycle, from its head. The
-decoder holds a word at the head, and so fills the FIFO and lowers
-``lk_ready``, in the cases listed under Ordering.
+8-entry input FIFO and are decoded in order, one a cycle at most, from its
+head. A word that transfers in cycle c is decoded in cycle c+2 if no earlier
+word is still in the FIFO, and otherwise in the cycle after the word before
+it, unless it is held. The decoder holds a word at the head, and so fills the
+FIFO and lowers ``lk_ready``, in the cases listed under Ordering. When no word
+ahead of it is held, a word is decoded at most 12 cycles after it transfers.
 
 Each word is one packet. Bits 63 to 60 give the opcode.
 
@@ -154,7 +157,8 @@ above are ignored.
 A kernel word is written into the kernel store when its quarter 3 arrives. It
 then holds the quarters 0 to 2 most recently received by any KERNEL packet,
 whatever their k and p, so the host sends the four quarters of a word in order
-and without another KERNEL packet between them.
+and without another KERNEL packet between them. Quarters 0 to 2 are kept
+whatever their k, and a quarter 3 with k over 23 writes nothing.
 
 Each READ packet gives exactly one response, a one-cycle pulse of
 ``lk_rsp_valid`` with ``lk_rsp_data``, at most 8 cycles after it is decoded.
@@ -179,7 +183,7 @@ Configuration registers
      - STATUS
      - R
      - [0] BIST busy, [1] BIST done since reset, [2] commit pending, [3] level
-       set swap in progress
+       set swap in progress (see Level sets and BIST)
    * - 0x02
      - ERROR
      - R, W1C
@@ -187,11 +191,13 @@ Configuration registers
    * - 0x03
      - BIST_FAIL
      - R
-     - [8S+m] fail flag of macro m of stripe S, from the last BIST run
+     - [8S+m] fail flag of macro m of stripe S, from the last BIST run, or
+       the fails found so far during a run
    * - 0x04
      - BIST_CYCLES
      - R
-     - cycles from the decode of the BIST start to BIST done, of the last run
+     - cycles from the decode of the BIST start to BIST done, of the last run,
+       or the cycles since the start during a run
    * - 0x08
      - BIST_CTRL
      - W
@@ -200,6 +206,11 @@ Configuration registers
 A READ of any other address returns 0. A WRITE to any other address, or to a
 read-only register, has no effect. Macros m = 0 to 5 of a stripe are its kernel
 macros, m = 6 its level buffer 0 and m = 7 its level buffer 1.
+
+A write of 1 to an ERROR bit does not clear it if its condition also holds
+in the cycle that the write takes effect. Bits 0 and 1 follow the active
+tables, so they read 1 again after a clear for as long as an illegal table
+is active. Bits 2 and 3 are set again by the next pixel that needs them.
 
 .. list-table:: Stripe error bits
    :header-rows: 1
@@ -225,15 +236,38 @@ packets write the back buffer. The tile tables and the normalization shift
 are also held twice: TABLE packets write the shadow copy, and pixels use the
 active copy.
 
-A COMMIT packet marks the levels and tables written so far as complete. The
-first frame strobe that transfers after the COMMIT has been decoded swaps the
-level buffers and copies the shadow tables and shift into the active ones, in
-all four stripes at the same frame mark. A frame strobe with no commit pending
-swaps nothing: the frame reuses the front buffer and the active tables. The
-two buffers are not copied into each other, so a zone that was not written
-since the last swap keeps the level that its buffer held before, which is the
-level of the set committed two swaps earlier (undefined if there was none). A COMMIT is decoded within 12 cycles of its transfer if no earlier word is
-held, and a READ response that follows a COMMIT shows that it was decoded.
+A COMMIT packet marks the levels and tables written so far as complete. A
+frame strobe that transfers in cycle t takes a COMMIT decoded in cycle t or
+earlier: it swaps the level buffers and copies the shadow tables and shift
+into the active ones, in all four stripes at the same frame mark. A COMMIT
+decoded in cycle t+1 or later stays pending for the next frame strobe. With
+no earlier word in the link FIFO, a frame strobe therefore takes a COMMIT that
+transferred two or more cycles before it, and not one that transferred in the
+cycle before it, in the same cycle or later. A READ response that follows a
+COMMIT shows that it was decoded, and the host that needs a given frame to
+take the commit waits for that response before it raises ``st_frame``.
+
+A frame strobe with no commit pending swaps nothing: the frame reuses the
+front buffer and the active tables. The two buffers are not copied into each
+other, so a zone that was not written since the last swap keeps the level
+that its buffer held before, which is the level of the set committed two swaps
+earlier (undefined if there was none).
+
+LEVEL packets write only the back buffer, so they never change a level that
+pixels are reading. LEVEL and TABLE packets sent after a COMMIT are held
+until the frame strobe that takes the COMMIT has swapped the buffers in every
+stripe (STATUS[3] low again). They then belong to the next set: they land in
+the new back buffer and the shadow tables, and the frame that took the commit
+does not see them. A second COMMIT sent while one is pending is held the same
+way and is then taken by the following frame strobe, so two COMMITs in a row
+swap the buffers at two frames.
+
+STATUS[2] is high from the cycle after a COMMIT is decoded until the cycle
+after the frame strobe that takes it transfers. STATUS[3] is high from the
+second cycle after that frame strobe transfers until every stripe has loaded
+the first window of the frame, so a READ that transfers in the same cycle as
+the frame strobe, with no earlier word in the link FIFO, reads STATUS[3:2] as
+10.
 
 Reset clears every shadow and active table entry and the shift to 0, and makes
 level buffer 0 the front buffer. It leaves the contents of the macros as they
@@ -248,18 +282,24 @@ Ordering
 The decoder holds the word at its head:
 
 - a LEVEL, TABLE or COMMIT word while a commit is pending or a swap is in
-  progress (a swap is in progress from the frame strobe that takes a commit
-  until every stripe has passed that frame mark and loaded its first window);
-- a LEVEL, KERNEL or TABLE word while BIST is busy.
+  progress (STATUS[2] or STATUS[3]);
+- a LEVEL, KERNEL or TABLE word while BIST is busy (STATUS[0]).
 
-WRITE and READ words are never held. Every held word is decoded, in order,
-once its condition ends.
+WRITE and READ words are never held themselves, and a COMMIT is not held by
+BIST. Every word is decoded in order, so a word of any kind behind a held
+word waits with it, and its READ response comes only after the held word has
+been decoded. Every held word is decoded once its condition ends.
 
-Kernel writes take effect at once. A pixel whose kernel read meets a write of
-the same macro is read after the write, so a pixel that uses a kernel word
-which is being written receives either the old or the new word, and which one
-is not specified. The host rewrites kernels in use only between frames, or
-with unchanged contents.
+Kernel writes are not held behind pixels and take effect at once. A kernel
+write and a pixel's read of the same macro in one cycle are served write
+first, and the read follows in a later cycle. A pixel whose field word was
+first presented before the KERNEL packet that completes a word transferred
+used the old word. A pixel strobe that transfers 16 or more cycles after that
+packet transferred, when no word ahead of the packet was held, uses the new
+word. Any other pixel uses either the old or the new word, and which one is
+not specified, so the host rewrites kernels in use only between frames, or
+with unchanged contents. A write that meets a read delays that pixel by up to
+4 cycles (see Latency).
 
 Stripe timing
 -------------
@@ -276,6 +316,12 @@ of the current line in all four stripes, then advances the column. The column
 stays at 959 and the line at 2159 once they reach them. A pixel strobe before
 the first frame strobe after reset uses line 0.
 
+``fs_stall`` acts on the field streams only. The strobes keep transferring
+under a stall until a stripe runs out of credits, because the pipeline after
+the kernel read registers holds and the request FIFOs fill. A frame or line
+strobe that transfers beside a stall, before, during or after it, takes
+effect in order with the pixel strobes around it.
+
 ``st_ready`` is low:
 
 - in reset and for at most 16 cycles after the reset ends;
@@ -283,7 +329,7 @@ the first frame strobe after reset uses line 0.
 - from the cycle after a frame or line strobe transfers until every stripe
   has returned all its credits, that is, has loaded the first window of the
   frame or line;
-- while BIST is busy, and while the pipeline drains before it.
+- from the second cycle after a BIST start is decoded until the run ends.
 
 The spine holds a credit count for each stripe, and a stripe returns a credit
 as each strobe leaves its request FIFO. The counts are set so that a pixel
@@ -316,23 +362,38 @@ same rate.
 BIST
 ----
 
-Writing 1 to BIST_CTRL[0] starts a run, unless one is busy. The spine stops
-admitting strobes, waits until every admitted pixel has reached the field
-return, runs March C- on all 32 macros in parallel and then admits strobes
-again. The march is {any w(D); up r(D) w(~D); up r(~D) w(D); down r(D) w(~D);
-down r(~D) w(D); any r(D)}, 10 operations an address, over 256 addresses, for
+Writing 1 to BIST_CTRL[0] starts a run. A write while a run is busy is
+ignored, and the run in progress goes on. From the second cycle after the
+start is decoded the spine admits no strobe. It then waits until the field
+word of every admitted pixel has transferred on its stream, runs March C- on
+all 32 macros in parallel and admits strobes again. A stall therefore delays
+the march for as long as it holds a word.
+
+The march is {any w(D); up r(D) w(~D); up r(~D) w(D); down r(D) w(~D); down
+r(~D) w(D); any r(D)}, 10 operations an address, over 256 addresses, for
 each of eight data backgrounds D0 to D7. For a 128-bit word, D0 is all zeros,
 D1 to D6 repeat the patterns 01, 0011, 0000_1111, 8 zeros and 8 ones, 16 and
 16, 32 and 32 from bit 0, and D7 holds 64 zeros in bits 63 to 0 and 64 ones
 above them. A 64-bit macro takes the low 64 bits. A run takes 20,480 march
-cycles plus the drain and the enable pipeline, under 21,000 cycles in all.
+cycles plus the drain, the enable pipeline and the settling of the fail
+flags, 20,529 cycles in all from the decode of the start when the streams are
+empty, and under 21,000 cycles with the drain of a stream that is not
+stalled.
 
 BIST_FAIL holds, for each macro, whether any read of the last run differed from
-the expected word. It is cleared at the start of each run. STATUS[0] is high
-from the decode of the start until the run ends, and STATUS[1] from the first
-run's end until reset. Field words that were not yet admitted when the run
-started are computed only after it. Every macro is overwritten, so the host
-loads kernels and a committed level set again before video resumes.
+the expected word. It is cleared in the cycle after the start is decoded, so a
+READ right behind the start reads 0, and during the run it shows the fails
+found so far. STATUS[0] is high from the cycle after the start is decoded
+until the run ends, and STATUS[1] from the first run's end until reset.
+Field words that were not yet admitted when the run started are computed only
+after it. Every macro is overwritten, so the host loads kernels and a
+committed level set again before video resumes.
+
+While a run is busy, LEVEL, KERNEL and TABLE packets are held at the decoder
+(see Ordering), so the reload can be sent during the run and is written after
+it. READ and WRITE packets are decoded during the run, and so is a COMMIT,
+which the first frame strobe after the run then takes. Strobes offered
+during the run transfer after it.
 
 Reset
 -----
@@ -349,10 +410,16 @@ link FIFO, the credits, the request FIFOs, every pipeline stage, the field
 return, a pending commit, the BIST controller and its fail flags, the tables
 and the error bits. The kernel quarters held for a partly sent kernel word are
 undefined after reset, so the host sends every kernel word whole again.
+
 ``lk_ready``, ``st_ready``, ``lk_rsp_valid`` and ``fs_valid`` are low from the
 third cycle after ``rst_n`` falls until reset has ended at every register.
 ``lk_ready`` and ``st_ready`` rise at most 16 cycles after ``rst_n`` rises, and
 a transfer in their first high cycle is taken.
+
+A pending COMMIT is lost in a reset, so the first frame strobe after it
+swaps nothing and buffer 0 stays the front buffer. A reset during a BIST run
+stops the run. STATUS, BIST_FAIL and BIST_CYCLES then read 0, and the
+contents of every macro are undefined, as after a whole run.
 
 Test access
 -----------
@@ -492,3 +559,131 @@ During BIST the command fields are valid one cycle with ``bist_cmd_valid``.
 ``bist_en`` changes only while no command is sent, and commands start no
 earlier than 4 cycles after it changes, the depth of its registers in the
 stripe.
+
+Requests that meet
+------------------
+
+The table lists every case in which two requests can meet on one register,
+macro, buffer or port, with the section that states its outcome and the run
+of the top-level testbench that exercises it. Each run checks every field
+word that the reference model can predict, and every READ response, against
+their expected values, so a case is checked through the words and responses
+that follow it. A run is named by its ``test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - requests
+     - outcome
+     - run
+   * - frame, line and pixel strobes high in one cycle
+     - The first of frame, line and pixel transfers, and the others stay
+       pending (Stripe timing).
+     - ``test=boundaries``
+   * - a kernel write and a pixel's read of the same macro
+     - The write goes first. The pixel takes the old or the new word only
+       inside the window given under Ordering.
+     - ``test=config``, with a kernel in use rewritten with new contents
+       while 100 pixels stream, each of their words accepted as either, and
+       every later word checked against the new kernel, and with unchanged
+       rewrites of kernels in use
+   * - quarters of two kernel words interleaved, and quarters of a kernel
+       over 23
+     - A word takes the most recent quarters 0 to 2 of any KERNEL packet
+       (Level link).
+     - ``test=config``, and the model's unit tests
+   * - LEVEL packets and the pixels that read the levels
+     - LEVEL packets write only the back buffer (Level sets).
+     - ``test=boundaries`` and ``test=config``, with levels written during
+       video
+   * - LEVEL and TABLE packets behind a pending COMMIT
+     - They are held until the swap and belong to the next set (Level
+       sets).
+     - ``test=config``, with 96 LEVEL words and a shift sent behind a
+       COMMIT, checked in the frame that takes it and in the next one
+   * - a COMMIT and a frame strobe within two cycles
+     - The frame takes the COMMIT only if it was decoded in the cycle of the
+       frame strobe or earlier (Level sets).
+     - ``test=config``, with the COMMIT transferred from 2 cycles after to
+       3 cycles before the frame strobe, each offset checked by the frame's
+       words and by STATUS
+   * - a second COMMIT while one is pending
+     - It is held, then taken by the following frame (Level sets).
+     - ``test=config``
+   * - a READ of STATUS and a frame strobe that takes a commit
+     - STATUS[3:2] reads 10 (Level sets).
+     - ``test=config``
+   * - TABLE packets during video
+     - They write the shadow copy, which is active from the frame that takes
+       a COMMIT (Level sets).
+     - ``test=config``, in which every shadow weight differs from the
+       active one
+   * - a frame strobe that takes a COMMIT while pixels wait in the request
+       FIFO behind a stall
+     - The pixels before the mark use the old set, those after it the new
+       one (Level sets).
+     - ``test=stall``
+   * - a WRITE of 1 to an ERROR bit whose condition still holds
+     - The bit stays set (Configuration registers).
+     - ``test=config``, with illegal tables cleared and read back
+   * - several kernels of one window in one macro (an illegal table)
+     - The arbiter reads in rounds and the words are those of the function
+       (specification, section Kernel storage).
+     - ``test=config``
+   * - ``fs_stall`` beside a pixel strobe, in every cycle of a pixel and of
+       a kernel read
+     - Each word transfers exactly once, by the rule under Field streams.
+     - ``test=stall``
+   * - ``fs_stall`` beside a line or a frame strobe, with and without a
+       swap
+     - The marks take effect in order with the pixels (Stripe timing).
+     - ``test=stall``, with a pulse starting at each of the 14 cycles after
+       a line strobe and after a frame strobe, and pulses that start on the
+       pixel just before either
+   * - a BIST start while admitted pixels are in flight
+     - Every admitted pixel's word transfers first (BIST).
+     - ``test=bist`` and ``test=bist_fault``
+   * - a BIST start while ``fs_stall`` holds the streams
+     - The march waits until the stall ends and the words have transferred
+       (BIST).
+     - ``test=bist``, with a 150-cycle stall across the start and
+       BIST_CYCLES checked to lie between 20,608 and 20,735
+   * - strobes offered during a BIST run
+     - They transfer after the run (BIST).
+     - ``test=bist`` and ``test=bist_fault``
+   * - LEVEL, KERNEL and TABLE packets during a BIST run
+     - They are held until the run ends (Ordering, BIST).
+     - ``test=bist``, with the whole reload sent during the run and video
+       checked after it
+   * - READ, WRITE and COMMIT packets during a BIST run
+     - They are decoded at once. A second start is ignored, and the COMMIT
+       is taken by the first frame after the run (BIST).
+     - ``test=bist``, with STATUS, BIST_FAIL and BIST_CYCLES read during the
+       run, the last after a second start written 1,100 cycles into it
+   * - a BIST start and BIST_FAIL left set by the previous run
+     - The flags are cleared in the cycle after the start is decoded (BIST).
+     - ``test=bist_fault``
+   * - reset during link, strobe and stream traffic, and a transfer in the
+       first cycle that the ready outputs are high
+     - Words, strobes and responses in flight are dropped, and the first
+       transfer is taken (Reset).
+     - ``test=reset``, three seeds
+   * - reset with a COMMIT pending
+     - The commit is lost (Reset).
+     - ``test=reset``
+   * - reset during a BIST run
+     - The run stops and its registers read 0 (Reset).
+     - ``test=reset``, at a random cycle of the march in each seed
+   * - reset while a swap is in progress
+     - Buffer 0 is the front buffer and the tables are cleared, as after any
+       reset (Reset).
+     - not aimed at, and reached only if a random reset of ``test=reset``
+       falls there
+
+Two outcomes are not checked cycle by cycle. Which pixel's read meets a
+kernel write, and so sets ERROR bit 3, depends on the arbiter's schedule,
+which the interface leaves free, so the bench does not compare that bit. The
+decode cycle of a word is not visible at the ports, so the rules that depend
+on it are checked through the transfer cycles of the link word and the
+strobe, with no earlier word in the link FIFO.

@@ -407,7 +407,9 @@ sticky fail flag.
 March C- is 10 operations an address, 2,560 cycles for 256 addresses. The
 eight data backgrounds of the interface document take 20,480 cycles, and the
 drain, the enable pipeline and the compare latency add under 100, well inside
-the limit of 40,000 cycles.
+the limit of 40,000 cycles. A run from empty streams takes 20,529 cycles in
+the RTL bench and in the gate-level simulations of the final netlists of runs
+``stripe_eco_1`` and ``top_route_5``.
 
 Scan
 ----
@@ -435,41 +437,189 @@ cells for each stripe and 6,100 for the spine, or 154,000 in all, against the
 the figure. At 9 or 10 lanes each lane selects its taps from 16 positions in
 two register sets, and a stripe grows to about 42,000 generic cells.
 
+The built design is larger than the corrected estimate by the buffers that
+placement, the clock tree and hold repair add. The counts below are the cell
+instances of the final netlists, macros and stripes excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - level
+     - requirements
+     - corrected estimate
+     - built
+     - built against the estimate
+   * - stripe
+     - 24,000
+     - 37,000
+     - 39,845
+     - +7.7% (run ``stripe_eco_1``)
+   * - spine
+     - 12,000
+     - 6,100
+     - 8,014
+     - +31% (run ``top_route_5``)
+   * - in all
+     - 108,000
+     - 154,000
+     - 167,394
+     - +8.6%, and +55% against the requirements
+
+The stripe's final netlist has 6,011 buffers against 2,855 after synthesis,
+3,885 of them inserted by hold repair and 648 in the clock tree. Its 5,223
+flops are those of synthesis, and its other cells grow only from 28,531 to
+28,611. The top's own netlist has 2,427 buffers against 551, 938 of them
+inserted by hold repair and 201 in the clock tree.
+
 Floorplan
 ---------
 
+Stripe
+~~~~~~
+
 The stripe outline follows from its own area at 54% starting utilization and
 an aspect ratio of 1.4, with the long side on the spine edge. The scan
-netlist's cells and the eight macros take 14,865 um2, so the core is 140.24 x
-196.56 um and the die 142.40 x 198.72 um (run ``stripe_place_2``). Placed R0,
-the pin edge is the west edge.
+netlist's cells and the eight macros take 14,865 um2 (run ``stripe_place_2``),
+so the core needs 27,528 um2, which on the 0.27 um row grid is 140.238 x
+196.56 um. With a margin of 1.08 um on each side the stripe is 142.398 x
+198.72 um. Placed R0, the pin edge is the west edge.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - object
+     - place in the stripe (um, lower left corner, R0)
+   * - kernel macros 0, 2 and 4
+     - x = 71.118, 97.848 and 124.578, y = 1.104, R0
+   * - kernel macros 1, 3 and 5
+     - the same columns, y = 113.616, R0
+   * - level buffer 0
+     - x = 1.080, y = 155.616, MY
+   * - level buffer 1
+     - x = 1.080, y = 1.104, MY
+   * - pin channels, held to 60% in global placement
+     - x = 61.118 to 71.118, 87.848 to 97.848 and 114.578 to 124.578,
+       over the core's height
+   * - pins
+     - 143 on M4 on the west edge, 0.672 um apart, y = 51.612 to 147.036
+
+A fakeram_256x128 is 16.72 x 84.0 um and a fakeram_256x64 16.72 x 42.0 um.
 The six kernel macros stand in three columns of two in the east of the core,
-all R0, so that their pins face west. A 10 um pin channel west of each column
-holds that column's address registers, BIST multiplexers and comparators,
-and global placement holds each channel to 60% with a partial blockage. The
-28 um band between the two macro rows is open to standard cells, and the read
-data of the two eastern columns reaches the kernel read registers through it
-and over the macros on M5 and M6. The standard cells are placed by the tool
-in the western part of the core, between the level macros. The two level macros
-stand at the north and south ends of the pin edge, mirrored (MY) so that their
-pins face east into the core. The stripe pins use the middle 100 um of the
-west edge on M4: level and configuration pins at the north end, BIST and clock
-in the middle, request and field pins at the south end, and the scan pins
-spread over the span.
+all R0, so that their pins face west into a 10 um pin channel that holds the
+column's address registers, BIST multiplexers and comparators. The columns are
+26.73 um apart, a macro and its channel, so the kernel block takes the
+eastern 80.18 um of the core. The two macro rows leave a band of 28.51 um
+between them, open to standard cells, through which the read data of the two
+eastern columns reaches the kernel read registers, and over the macros on M5
+and M6. The standard cells are placed by the tool in the western part of the
+core, between the level macros, which stand at the north and south ends of the
+pin edge, mirrored so that their pins face east into the core. The pins use
+95.4 um in the middle of the west edge: level and configuration pins at the
+north end, BIST and clock in the middle, request and field pins at the south
+end, and the scan pins spread over the span.
 
-The top die is 299.81 x 433.62 um. The spine trunk, 12 um wide, runs down the
-middle. The north head, a 15 um band along the north edge, holds the link
-interface, the configuration registers, the BIST controller and the test
-access, and the south head, a band of the same height along the south edge,
-holds the stripe sequencer and the field return. The stripes sit between the
-heads, ``u_stripe2`` north and ``u_stripe3`` south on the east side placed R0,
-``u_stripe0`` north and ``u_stripe1`` south on the west side placed MY, so that
-every stripe's pin edge faces the trunk. The channel between the north and
-south stripe of a side is 6 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
 
-Port budgets of the stripe
---------------------------
+   * - figure
+     - value
+     - run
+   * - core area
+     - 27,565 um2
+     -
+   * - macros
+     - 9,831 um2
+     -
+   * - utilization after placement (cells and macros)
+     - 54.2%
+     - ``stripe_place_2``
+   * - standard-cell area, final
+     - 5,474 um2
+     - ``stripe_eco_1``
+   * - utilization, final (cells and macros)
+     - 55.5%
+     - ``stripe_eco_1``
+   * - standard-cell area over the core outside the macros, final
+     - 30.9%
+     - ``stripe_eco_1``
+
+Top
+~~~
+
+The top places the four stripes either side of the spine trunk, and the
+spine's heads along the north and south edges. The floorplan script derives
+the outline from the stripe's with a 12.0 um trunk, 15.0 um heads, a 6.0 um
+channel between the northern and southern stripes and 1.5 um edges, and snaps
+every edge to the 0.054 um site and 0.27 um row grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - instance
+     - orientation
+     - place (um, lower left corner of its outline)
+   * - ``u_stripe0``
+     - MY
+     - x = 1.458, y = 219.780 (north-west)
+   * - ``u_stripe1``
+     - MY
+     - x = 1.458, y = 15.120 (south-west)
+   * - ``u_stripe2``
+     - R0
+     - x = 155.898, y = 219.780 (north-east)
+   * - ``u_stripe3``
+     - R0
+     - x = 155.898, y = 15.120 (south-east)
+
+The die is 2 x 142.398 + 12.0 + 2 x 1.5 = 299.796 um wide, rounded up to
+299.808 um, and 2 x 198.72 + 2 x 15.0 + 6.0 = 433.44 um high, rounded up to
+433.620 um, a whole number of row pairs. Every stripe's pin edge faces the
+trunk. The spine's cells stand in the trunk and in the two heads, and the gaps
+between the northern and southern stripes outside the trunk are closed to
+them. The core is inset 1.08 um from the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - limit or target
+   * - die
+     - 299.808 x 433.620 um, 130,003 um2
+     -
+   * - spine trunk, between the western and eastern stripes
+     - 12.042 um, x = 143.856 to 155.898
+     - 12 um at most
+   * - channel between the northern and southern stripes
+     - 5.94 um, y = 213.840 to 219.780
+     - 12 um at most
+   * - north and south heads, die edge to stripe
+     - 15.12 um each
+     - 15 um
+   * - die edge to the western and eastern stripes
+     - 1.458 and 1.512 um
+     - 1.5 um
+   * - stripes' share of the die
+     - 87.1%
+     -
+   * - spine's area (heads and trunk inside the core)
+     - 13,215 um2
+     -
+   * - spine's standard-cell area and utilization
+     - 1,119 um2, 8.5%
+     - run ``top_route_5``
+
+The trunk misses its limit by 0.042 um. The script rounds the trunk's west
+edge down and its east edge up to the 0.054 um site grid, so the trunk takes
+223 sites, 12.042 um, where 222 sites, 11.988 um, would meet the limit.
+
+Port budgets
+------------
 
 Every stripe port is registered on both sides, so each one is a
 register-to-register path across the trunk. The spine's side takes 400 ps of
@@ -480,6 +630,43 @@ gives every input and output an external delay of 400 ps, with a minimum of 0.
 In shift mode the same share, 4.0 ns of the 10 ns scan clock, is given to the
 spine. Each port is driven by a BUFx4 and loaded with 6 fF, the trunk buffer
 and wire that the spine places there.
+
+The top's ports take the budgets of the requirements, which the integration
+notes list by mode. After the 30 ps of setup uncertainty, each leaves the
+inside of the block the rest of the cycle, between the pin and its port
+register in the head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - ports
+     - external
+     - inside the block
+     - worst setup slack, ``top_route_5`` sign-off
+   * - ``lk_*`` in and out
+     - 450 ps
+     - 520 ps
+     - met
+   * - ``st_*`` in and out
+     - 400 ps
+     - 570 ps
+     - -2.8 ps at ``st_line``
+   * - ``fs_valid``, ``fs_data*`` out
+     - 650 ps
+     - 320 ps
+     - met
+   * - ``fs_stall`` in
+     - 650 ps
+     - 320 ps
+     - -3.4 ps
+   * - ``tst_si``, ``tst_so`` in shift
+     - 500 ps
+     - 9,470 ps
+     - met
+
+The two misses come from hold buffers that the flow's repair placed on the
+inputs, as the run record states.
 
 Power and routing
 -----------------

@@ -1,3 +1,4 @@
+import copy
 import os
 import sys
 
@@ -22,6 +23,7 @@ CMD_DRAIN = 0x21
 CMD_STROBE_GAP = 0x22
 CMD_LINK_GAP = 0x23
 CMD_STROBE_WAIT = 0x24
+CMD_ALIGN = 0x25
 CMD_STALL_MODE = 0x30
 CMD_STALL_PULSE = 0x31
 CMD_LATENCY = 0x32
@@ -33,11 +35,18 @@ CMD_MEASURE_START = 0x60
 CMD_MEASURE_END = 0x61
 
 FLAG_EARLY = 0x01
+FLAG_EITHER = 0x02
+
+# strobe that starts a stall pulse
+PULSE_ON_PIXEL = 0x00
+PULSE_ON_LINE = 0x01
+PULSE_ON_FRAME = 0x02
 
 # read flags
 READ_ID = 0x01
 READ_FIGURE_BIST = 0x02
 READ_FAULT = 0x04
+READ_HELD = 0x08
 
 DONT_CARE = 1 << 14
 
@@ -144,6 +153,25 @@ class Run:
     def pixels_to(self, count):
         for _ in range(count):
             self.pixel()
+
+    def pixel_either(self, other):
+        """A pixel whose words may come from this model or from the other one,
+        which follows the same strobes."""
+        first = self.model.pixel()
+        second = other.pixel()
+        arguments = []
+        for words in (first, second):
+            argument = 0
+            for stripe, word in enumerate(words):
+                slot = DONT_CARE if word is None else word
+                argument |= slot << (16 * stripe)
+            arguments.append(argument)
+        self.emit(CMD_PIXEL, arguments[0], FLAG_EITHER)
+        self.emit(CMD_EXPECT, arguments[1])
+        self.pixels += 1
+
+    def stall_pulse(self, delay, length, trigger=PULSE_ON_PIXEL):
+        self.emit(CMD_STALL_PULSE, (length << 16) | delay, trigger)
 
     def go_to_line(self, line):
         """Frame strobe, then line strobes without pixels up to the line."""
@@ -400,7 +428,37 @@ def run_stall():
         run.frame()
         run.pixels_to(36)
         run.drain()
+
+    stall_beside_marks(run)
     return run
+
+
+def stall_beside_marks(run):
+    """A stall pulse at each cycle after a line strobe and after a frame strobe,
+    every second frame taking a commit, then pulses that start on the pixel just
+    before a line or frame strobe."""
+    for trigger in (PULSE_ON_LINE, PULSE_ON_FRAME):
+        for delay in range(14):
+            run.pixels_to(6)
+            if trigger == PULSE_ON_FRAME and delay % 2 == 0:
+                run.commit()
+            run.stall_pulse(delay, 1 + delay % 3, trigger)
+            if trigger == PULSE_ON_LINE:
+                run.line()
+            else:
+                run.frame()
+            run.pixels_to(8)
+        run.drain()
+    for delay in range(8):
+        run.pixels_to(5)
+        run.stall_pulse(delay, 2)
+        run.pixel()
+        if delay % 2:
+            run.frame()
+        else:
+            run.line()
+        run.pixels_to(8)
+    run.drain()
 
 
 def bist_block(run, fault=None):
@@ -408,6 +466,7 @@ def bist_block(run, fault=None):
     run.emit(CMD_STROBE_WAIT)
     run.link(lsf.write_packet(lsf.REG_BIST_CTRL, 1))
     run.model.bist()
+    run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0)
     for _ in range(30):
         run.pixel()
     run.emit(CMD_LINK_WAIT)
@@ -443,7 +502,66 @@ def run_bist():
     run.go_to_line(700)
     run.pixels_to(300)
     run.drain()
+
+    bist_with_configuration(run, rng)
     return run
+
+
+def bist_with_configuration(run, rng):
+    """A run started while a stall holds the streams, with packets of every kind
+    sent while it is busy: reads, a second start, a commit, and the whole reload."""
+    run.emit(CMD_LATENCY, 0)
+    run.go_to_line(300)
+    run.pixels_to(196)
+    run.stall_pulse(2, 150)
+    run.pixels_to(4)
+    run.emit(CMD_STROBE_WAIT)
+    run.link(lsf.write_packet(lsf.REG_BIST_CTRL, 1))
+    run.model.bist()
+    run.read(lsf.REG_STATUS, 0x1, 0x1)
+    run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0)
+
+    # a commit is not held by BIST, so the first frame after the run swaps
+    run.link(lsf.commit_packet())
+    run.read(lsf.REG_STATUS, 0x7, 0x7)
+
+    # a second start about 1,100 cycles into the run is ignored, so the count goes on
+    run.emit(CMD_IDLE, 1100)
+    run.link(lsf.write_packet(lsf.REG_BIST_CTRL, 1))
+    run.read(lsf.REG_BIST_CYCLES, 0xFC00, 0x0400)
+
+    # kernels, tables and levels wait at the decoder until the run ends, and
+    # tables and levels then wait for the frame that takes the commit
+    kernels = random_kernels(rng)
+    levels = random_levels(rng)
+    col_table = dense_column_table(rng, 1)
+    row_table = dense_row_table(1)
+    run.load_kernels(kernels)
+    held = [lsf.column_entry_packet(x, c, w) for x, (c, w) in enumerate(col_table)]
+    held += [lsf.row_entry_packet(y, r) for y, r in enumerate(row_table)]
+    held.append(lsf.shift_packet(12))
+    held += [lsf.level_packet(y, g, levels[y][4 * g:4 * g + 4])
+             for y in range(lsf.ZONE_ROWS) for g in range(16)]
+    for word in held:
+        run.emit(CMD_LINK, word)
+    for _ in range(30):
+        run.pixel()
+    run.frame()
+    for word in held:
+        run.model.packet(word)
+    run.pixels_to(10)
+    run.link(lsf.commit_packet())
+    run.emit(CMD_LINK_WAIT)
+    run.poll(lsf.REG_STATUS, 0x3, 0x2)
+
+    # the drain waited for the stall, so the run took longer than the 20,529 cycles of an idle start
+    run.read(lsf.REG_BIST_CYCLES, 0xFF80, 0x5080)
+    run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0)
+    run.sync()
+    run.emit(CMD_LATENCY, 1)
+    run.go_to_line(900)
+    run.pixels_to(300)
+    run.drain()
 
 
 def run_bist_fault():
@@ -559,7 +677,154 @@ def run_config():
 
     table_sweep(run, rng, second_col)
     out_of_range_video(run, rng)
+
+    col_table = dense_column_table(rng, 2)
+    row_table = random_row_table(rng)
+    run.update_tables(col_table, row_table, 12)
+    run.load_levels(random_levels(rng))
+    run.commit()
+    run.frame()
+    run.pixels_to(40)
+    kernel_staging(run, rng)
+    kernel_rewrite(run, rng)
+    held_behind_commit(run, rng)
+    commit_frame_alignment(run)
     return run
+
+
+def kernel_staging(run, rng):
+    """Quarters of two kernel words interleaved, and quarters of a kernel over 23,
+    for two words that the next pixels use."""
+    run.drain()
+    needed, position = lsf.window_kernels(run.model.col_table, run.model.row_table, 0,
+                                          run.model.col, run.model.line)
+    first, second = sorted(needed)[:2]
+    taps = random_kernels(rng)[0][:4]
+    packets = [lsf.kernel_packet(first, position, q, taps[0][4 * q:4 * q + 4]) for q in range(3)]
+    packets.append(lsf.kernel_packet(second, position, 0, taps[1][0:4]))
+    packets.append(lsf.kernel_packet(first, position, 3, taps[0][12:16]))
+    packets += [lsf.kernel_packet(second, position, q, taps[1][4 * q:4 * q + 4]) for q in (1, 2, 3)]
+    packets += [lsf.kernel_packet(27, 63, q, taps[2][4 * q:4 * q + 4]) for q in range(3)]
+    packets.append(lsf.kernel_packet(25, position, 3, taps[2][12:16]))
+    packets.append(lsf.kernel_packet(first, position, 3, taps[3][12:16]))
+    for word in packets:
+        run.link(word)
+    expected = list(taps[2][0:12]) + list(taps[3][12:16])
+    assert list(run.model.kernels[first][position]) == expected
+    assert list(run.model.kernels[second][position]) == list(taps[1])
+    run.emit(CMD_LINK_WAIT)
+    run.emit(CMD_IDLE, 16)
+    run.pixels_to(40)
+
+
+def kernel_rewrite(run, rng, count=100):
+    """New contents for the kernel that the next pixels use most, written while
+    they stream. A pixel strobed between the drain and 16 cycles after the last
+    packet may take the old or the new word, and every later one the new."""
+    run.drain()
+    uses = {}
+    for i in range(count + 60):
+        for stripe in range(lsf.STRIPES):
+            needed, _ = lsf.window_kernels(run.model.col_table, run.model.row_table, stripe,
+                                           min(run.model.col + i, lsf.STRIPE_COLUMNS - 1),
+                                           run.model.line)
+            for kernel in needed:
+                uses[kernel] = uses.get(kernel, 0) + 1
+    kernel = max(sorted(uses), key=lambda k: uses[k])
+    fresh = random_kernels(rng)[0]
+    packets = []
+    for p in range(lsf.POSITIONS):
+        packets += lsf.kernel_word_packets(kernel, p, fresh[p])
+    other = copy.deepcopy(run.model)
+    for word in packets:
+        other.packet(word)
+        run.emit(CMD_LINK, word)
+    for _ in range(count):
+        run.pixel_either(other)
+
+    # the next strobe is raised 16 cycles after the cycle in which the last packet transferred
+    run.emit(CMD_LINK_WAIT)
+    run.emit(CMD_IDLE, 15)
+    for word in packets:
+        run.model.packet(word)
+    run.pixels_to(60)
+    run.drain()
+
+
+def held_behind_commit(run, rng):
+    """Level and table words sent behind a COMMIT wait until the frame has swapped
+    the buffers, then land in the new back buffer. A second COMMIT waits the same way
+    and takes the following frame."""
+    run.line()
+    run.load_levels(random_levels(rng))
+    run.link(lsf.commit_packet())
+    run.read(lsf.REG_STATUS, 0xC, 0x4)
+    run.emit(CMD_RESPONSE_WAIT)
+    held = [lsf.level_packet(y, g, rng.integers(0, 4096, size=4))
+            for y in range(6) for g in range(16)]
+    held.append(lsf.shift_packet(11))
+    for word in held:
+        run.emit(CMD_LINK, word)
+    run.read(lsf.REG_STATUS, 0xC, 0x0, READ_HELD)
+    run.pixels_to(30)
+    run.frame()
+    for word in held:
+        run.model.packet(word)
+    run.pixels_to(60)
+    run.emit(CMD_RESPONSE_WAIT)
+    run.commit()
+    run.frame()
+    run.pixels_to(60)
+
+    # two commits in a row
+    run.drain()
+    run.emit(CMD_LINK, lsf.commit_packet())
+    run.emit(CMD_LINK, lsf.commit_packet())
+    run.emit(CMD_LINK_WAIT)
+    run.emit(CMD_IDLE, 12)
+    run.model.packet(lsf.commit_packet())
+    run.frame()
+    run.pixels_to(40)
+    run.model.packet(lsf.commit_packet())
+    run.read(lsf.REG_STATUS, 0xC, 0x4, READ_HELD)
+    run.emit(CMD_RESPONSE_WAIT)
+    run.frame()
+    run.pixels_to(40)
+    run.drain()
+
+
+def commit_frame_alignment(run):
+    """A COMMIT and a frame strobe offered a few cycles apart, with the link FIFO
+    empty. The frame takes the COMMIT if it transferred two or more cycles after it,
+    and otherwise the COMMIT waits for the next frame. Then a READ of STATUS in the
+    cycle of a frame strobe that takes a commit."""
+    for offset in (-2, -1, 0, 1, 2, 3):
+        run.drain()
+        run.sync()
+        run.emit(CMD_ALIGN, lsf.commit_packet())
+        run.emit(CMD_EXPECT, offset & 0xFFFF)
+        if offset >= 2:
+            run.model.packet(lsf.commit_packet())
+            run.model.frame()
+        else:
+            run.model.frame()
+            run.model.packet(lsf.commit_packet())
+        run.pixels_to(20)
+        run.read(lsf.REG_STATUS, 0xC, 0x4 if offset < 2 else 0)
+        run.emit(CMD_RESPONSE_WAIT)
+        if offset < 2:
+            run.frame()
+            run.pixels_to(20)
+
+    # a READ decoded in the second cycle after a frame strobe that takes a commit sees the swap
+    run.drain()
+    run.commit()
+    run.emit(CMD_ALIGN, lsf.read_packet(lsf.REG_STATUS))
+    run.emit(CMD_EXPECT, 0)
+    run.emit(CMD_EXPECT, (0xC << 32) | 0x8)
+    run.model.frame()
+    run.pixels_to(20)
+    run.drain()
 
 
 def apply_tables(run, col_table, row_table, shift):
@@ -693,7 +958,55 @@ def run_reset():
         for _ in range(62):
             run.line()
     run.drain()
+
+    reset_with_commit_pending(run, rng)
+    reset_in_bist(run, rng)
     return run
+
+
+def reset_with_commit_pending(run, rng):
+    """Reset at a random cycle while a COMMIT waits for its frame: the commit is
+    lost, so the frame after reset keeps buffer 0 as the front buffer."""
+    run.emit(CMD_LATENCY, 0)
+    run.load_levels(random_levels(rng, 0, 15))
+    run.commit()
+    run.read(lsf.REG_STATUS, 0xF, 0x4)
+    run.emit(CMD_RESET_ARM, (8 << 32) | (300 << 16) | 20)
+    run.line()
+    run.pixels_to(400)
+    run.emit(CMD_SEGMENT)
+    run.model.reset()
+    run.read(lsf.REG_STATUS, 0xF, 0x0)
+    run.emit(CMD_LATENCY, 1)
+    run.frame()
+    run.pixels_to(200)
+    run.line()
+    run.pixels_to(100)
+    run.drain()
+
+
+def reset_in_bist(run, rng):
+    """Reset at a random cycle of a BIST run: the run stops, its status, count and
+    flags read 0, and the macros must be loaded again."""
+    run.emit(CMD_LATENCY, 0)
+    run.link(lsf.write_packet(lsf.REG_BIST_CTRL, 1))
+    run.model.bist()
+    run.read(lsf.REG_STATUS, 0x1, 0x1)
+    run.emit(CMD_RESET_ARM, (8 << 32) | (20000 << 16) | 30)
+    run.emit(CMD_IDLE, 30000)
+    run.emit(CMD_SEGMENT)
+    run.model.reset()
+    run.read(lsf.REG_STATUS, 0xF, 0x0)
+    run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0)
+    run.read(lsf.REG_BIST_CYCLES, 0xFFFF, 0)
+    kernels = random_kernels(rng, 0, 63)
+    run.load_kernels(kernels, [0, 1])
+    run.load_levels(random_levels(rng))
+    run.commit()
+    run.emit(CMD_LATENCY, 1)
+    run.frame()
+    run.pixels_to(200)
+    run.drain()
 
 
 def run_edges():

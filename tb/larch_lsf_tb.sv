@@ -20,6 +20,7 @@ module larch_lsf_tb;
   localparam logic [7:0] CMD_STROBE_GAP = 8'h22;
   localparam logic [7:0] CMD_LINK_GAP = 8'h23;
   localparam logic [7:0] CMD_STROBE_WAIT = 8'h24;
+  localparam logic [7:0] CMD_ALIGN = 8'h25;
   localparam logic [7:0] CMD_STALL_MODE = 8'h30;
   localparam logic [7:0] CMD_STALL_PULSE = 8'h31;
   localparam logic [7:0] CMD_LATENCY = 8'h32;
@@ -31,9 +32,14 @@ module larch_lsf_tb;
   localparam logic [7:0] CMD_MEASURE_END = 8'h61;
 
   localparam logic [7:0] FLAG_EARLY = 8'h01;
+  localparam logic [7:0] FLAG_EITHER = 8'h02;
+  localparam logic [7:0] PULSE_ON_PIXEL = 8'h00;
+  localparam logic [7:0] PULSE_ON_LINE = 8'h01;
+  localparam logic [7:0] PULSE_ON_FRAME = 8'h02;
   localparam logic [7:0] READ_ID = 8'h01;
   localparam logic [7:0] READ_FIGURE_BIST = 8'h02;
   localparam logic [7:0] READ_FAULT = 8'h04;
+  localparam logic [7:0] READ_HELD = 8'h08;
   localparam logic [7:0] READ_POLL = 8'h80;
 
   localparam int COMMAND_DEPTH = 1 << 16;
@@ -138,6 +144,8 @@ module larch_lsf_tb;
   // expectations
   typedef struct {
     logic [15:0] word;
+    logic [15:0] other;
+    bit either;
     int strobe_cycle;
     int pixel;
   } expected_word_t;
@@ -152,6 +160,7 @@ module larch_lsf_tb;
   expected_word_t stream_queue [4][$];
   expected_response_t response_queue [$];
   logic [63:0] link_queue [$];
+  bit link_held [$];
   int read_cycles [$];
 
   // bench state
@@ -172,6 +181,8 @@ module larch_lsf_tb;
   bit line_pending = 1'b0;
   bit pixel_pending = 1'b0;
   logic [63:0] pixel_payload = '0;
+  logic [63:0] pixel_other = '0;
+  bit pixel_either = 1'b0;
   int strobe_gap_percent = 0;
   int link_gap_percent = 0;
   int link_gap = 0;
@@ -190,6 +201,7 @@ module larch_lsf_tb;
   int pulse_delay = 0;
   int pulse_length = 0;
   int pulse_count = -1;
+  logic [7:0] pulse_trigger = '0;
   int last_stall_cycle = -1000000;
   bit stall_d1 = 1'b0;
   bit stall_d2 = 1'b0;
@@ -228,6 +240,14 @@ module larch_lsf_tb;
 
   int fault_stripe = -1;
   int fault_width = 0;
+
+  bit align_active = 1'b0;
+  int align_step = 0;
+  int align_offset = 0;
+  bit align_link_pending = 1'b0;
+  bit align_frame_pending = 1'b0;
+  int align_link_cycle = -1;
+  int align_frame_cycle = -1;
 
   function automatic logic [13:0] stream_data(int stream);
     case (stream)
@@ -384,7 +404,13 @@ module larch_lsf_tb;
       return;
     end
     expected = stream_queue[stream].pop_front();
-    if (!expected.word[14] && expected.word[13:0] != data)
+    if (expected.either) begin
+      if (!expected.word[14] && !expected.other[14] && expected.word[13:0] != data &&
+          expected.other[13:0] != data)
+        word_fail($sformatf("stream %0d pixel %0d: expected %0d or %0d, got %0d", stream,
+                            expected.pixel, expected.word[13:0], expected.other[13:0], data));
+    end
+    else if (!expected.word[14] && expected.word[13:0] != data)
       word_fail($sformatf("stream %0d pixel %0d: expected %0d, got %0d", stream, expected.pixel,
                      expected.word[13:0], data));
   endfunction
@@ -429,11 +455,19 @@ module larch_lsf_tb;
       if (link_queue.size() == 0)
         fail("link transfer with nothing offered");
       else begin
-        if (link_queue[0][63:60] == 4'd4 && link_queue[0][59:52] == 8'h08 && link_queue[0][0])
+        // a BIST start written while a run is busy is ignored, so the first one counts
+        if (link_queue[0][63:60] == 4'd4 && link_queue[0][59:52] == 8'h08 && link_queue[0][0] &&
+            bist_write_cycle < 0)
           bist_write_cycle = cycle;
+        // a READ behind a held word is answered only once that word is decoded
         if (link_queue[0][63:60] == 4'd5)
-          read_cycles.push_back(cycle);
+          read_cycles.push_back(link_held[0] ? -1 : cycle);
+        if (align_link_pending) begin
+          align_link_pending = 1'b0;
+          align_link_cycle = cycle;
+        end
         void'(link_queue.pop_front());
+        void'(link_held.pop_front());
       end
       if (link_gap_percent > 0 && ($urandom() % 100) < link_gap_percent)
         link_gap = 1 + $urandom() % 6;
@@ -445,7 +479,7 @@ module larch_lsf_tb;
       take_response(lk_rsp_data);
       last_progress = cycle;
     end
-    if (read_cycles.size() != 0 && cycle - read_cycles[0] > RESPONSE_LIMIT) begin
+    if (read_cycles.size() != 0 && read_cycles[0] >= 0 && cycle - read_cycles[0] > RESPONSE_LIMIT) begin
       fail($sformatf("no response %0d cycles after the READ transferred", RESPONSE_LIMIT));
       void'(read_cycles.pop_front());
     end
@@ -457,15 +491,27 @@ module larch_lsf_tb;
     if (st_ready && (st_frame || st_line || st_pixel)) begin
       if (in_reset && cycle >= reset_fall_cycle + 3)
         fail("strobe taken during reset");
-      if (st_frame)
+      if (st_frame) begin
         frame_pending = 1'b0;
-      else if (st_line)
+        if (align_frame_pending) begin
+          align_frame_pending = 1'b0;
+          align_frame_cycle = cycle;
+        end
+        if (pulse_armed && pulse_count < 0 && pulse_trigger == PULSE_ON_FRAME)
+          pulse_count = pulse_delay;
+      end
+      else if (st_line) begin
         line_pending = 1'b0;
+        if (pulse_armed && pulse_count < 0 && pulse_trigger == PULSE_ON_LINE)
+          pulse_count = pulse_delay;
+      end
       else begin
         pixel_pending = 1'b0;
         for (int s = 0; s < 4; s++) begin
           expected_word_t entry;
           entry.word = pixel_payload[16 * s +: 16];
+          entry.other = pixel_other[16 * s +: 16];
+          entry.either = pixel_either;
           entry.strobe_cycle = cycle;
           entry.pixel = pixels_sent;
           stream_queue[s].push_back(entry);
@@ -477,12 +523,21 @@ module larch_lsf_tb;
           measure_start = cycle;
           measure_words = 0;
         end
-        if (pulse_armed && pulse_count < 0)
+        if (pulse_armed && pulse_count < 0 && pulse_trigger == PULSE_ON_PIXEL)
           pulse_count = pulse_delay;
       end
       if (strobe_gap_percent > 0 && ($urandom() % 100) < strobe_gap_percent)
         strobe_gap = 1 + $urandom() % 4;
       last_progress = cycle;
+    end
+
+    // a link word and a frame strobe placed a given number of cycles apart
+    if (align_link_cycle >= 0 && align_frame_cycle >= 0) begin
+      if (align_frame_cycle - align_link_cycle != align_offset)
+        fail($sformatf("frame strobe transferred %0d cycles after the link word, not %0d",
+                       align_frame_cycle - align_link_cycle, align_offset));
+      align_link_cycle = -1;
+      align_frame_cycle = -1;
     end
 
     // field streams: transfer, hold rule and first presentation
@@ -556,6 +611,10 @@ module larch_lsf_tb;
   // next segment's first word and strobe wait through reset
   function automatic void abort_for_reset();
     link_queue.delete();
+    link_held.delete();
+    align_active = 1'b0;
+    align_link_pending = 1'b0;
+    align_frame_pending = 1'b0;
     frame_pending = 1'b0;
     line_pending = 1'b0;
     pixel_pending = 1'b0;
@@ -603,6 +662,12 @@ module larch_lsf_tb;
       default: begin
         pixel_pending = 1'b1;
         pixel_payload = argument;
+        pixel_either = (flags & FLAG_EITHER) != 0;
+        // the word that the pixel may take instead follows in the next entry
+        if (pixel_either) begin
+          pixel_other = commands[pointer + 1][63:0];
+          pointer++;
+        end
       end
     endcase
     return 1'b1;
@@ -620,10 +685,12 @@ module larch_lsf_tb;
     case (code)
       CMD_LINK: begin
         link_queue.push_back(argument);
+        link_held.push_back(1'b0);
         return 1'b1;
       end
       CMD_READ: begin
         link_queue.push_back(argument);
+        link_held.push_back((flags & READ_HELD) != 0);
         response.mask = commands[pointer + 1][63:32];
         response.value = commands[pointer + 1][31:0];
         response.flags = flags;
@@ -662,6 +729,7 @@ module larch_lsf_tb;
             return 1'b0;
           end
           link_queue.push_back(poll_word);
+          link_held.push_back(1'b0);
           response.mask = poll_mask;
           response.value = poll_value;
           response.flags = READ_POLL;
@@ -684,6 +752,47 @@ module larch_lsf_tb;
         return strobes_idle() && streams_empty() && response_queue.size() == 0;
       CMD_STROBE_WAIT:
         return strobes_idle();
+      // The link word is offered and, the given number of cycles later, a frame
+      // strobe (earlier for a negative offset). Both ready outputs must be high
+      // and nothing else offered, so each transfers in the cycle it is offered.
+      CMD_ALIGN: begin
+        int link_at;
+        int frame_at;
+        if (!align_active) begin
+          if (link_queue.size() != 0 || !strobes_idle() || strobe_gap > 0 || link_gap > 0 ||
+              !lk_ready || !st_ready)
+            return 1'b0;
+          align_active = 1'b1;
+          align_step = 0;
+          align_offset = int'($signed(commands[pointer + 1][15:0]));
+        end
+        link_at = align_offset >= 0 ? 0 : -align_offset;
+        frame_at = align_offset >= 0 ? align_offset : 0;
+        if (align_step == link_at) begin
+          link_queue.push_back(argument);
+          link_held.push_back(1'b0);
+          align_link_pending = 1'b1;
+          // a READ carries its expected response in the entry after the offset
+          if (argument[63:60] == 4'd5) begin
+            response.mask = commands[pointer + 2][63:32];
+            response.value = commands[pointer + 2][31:0];
+            response.flags = flags;
+            response.command = pointer;
+            response_queue.push_back(response);
+          end
+        end
+        if (align_step == frame_at) begin
+          frame_pending = 1'b1;
+          align_frame_pending = 1'b1;
+        end
+        if (align_step >= link_at && align_step >= frame_at) begin
+          align_active = 1'b0;
+          pointer += argument[63:60] == 4'd5 ? 2 : 1;
+          return 1'b1;
+        end
+        align_step++;
+        return 1'b0;
+      end
       CMD_STROBE_GAP: begin
         strobe_gap_percent = int'(argument);
         return 1'b1;
@@ -702,6 +811,7 @@ module larch_lsf_tb;
         if (pulse_armed)
           return 1'b0;
         pulse_armed = 1'b1;
+        pulse_trigger = flags;
         pulse_delay = int'(argument[15:0]);
         pulse_length = int'(argument[31:16]);
         pulse_count = -1;

@@ -258,3 +258,24 @@ def test_reset_keeps_macros():
     model.frame()
     assert model.pixel() == [lsf.field(sets[0], zero_columns, zero_rows, kernels, 0, s, 0, 0)
                              for s in range(4)]
+
+
+def test_kernel_quarters_shared():
+    model = lsf.Larch()
+    first = list(range(1, 17))
+    second = list(range(101, 117))
+    for q in range(3):
+        model.packet(lsf.kernel_packet(4, 9, q, first[4 * q:4 * q + 4]))
+
+    # a quarter 0 of another word replaces the staged one before quarter 3 of the first
+    model.packet(lsf.kernel_packet(7, 2, 0, second[0:4]))
+    model.packet(lsf.kernel_packet(4, 9, 3, first[12:16]))
+    assert list(model.kernels[4][9]) == second[0:4] + first[4:16]
+    assert model.kernel_defined[4][9]
+
+    # quarters of a kernel over 23 are staged, and its quarter 3 writes nothing
+    model.packet(lsf.kernel_packet(27, 0, 1, [0, 0, 0, 0]))
+    model.packet(lsf.kernel_packet(25, 9, 3, [9, 9, 9, 9]))
+    assert list(model.kernels[4][9]) == second[0:4] + first[4:16]
+    model.packet(lsf.kernel_packet(4, 9, 3, [7, 7, 7, 7]))
+    assert list(model.kernels[4][9]) == second[0:4] + [0, 0, 0, 0] + first[8:12] + [7, 7, 7, 7]
