@@ -22,18 +22,13 @@ set_case_analysis 0 [get_ports scan_clk]
 # function: scan shift off
 set_case_analysis 0 [get_ports tst_scan_en]
 
-# the BIST enable register is found back from a stripe's bist_en through the spine's buffers and inverters
-set bist_enable [get_pins u_stripe0/bist_en]
-set bist_enable_value 0
-while {1} {
-  set driver [get_pins -of_objects [get_nets -of_objects $bist_enable] -filter "direction == output"]
-  set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
-  if {![regexp {^(BUF|HB|INV)} $driver_cell]} break
-  if {[string match INV* $driver_cell]} { set bist_enable_value [expr {1 - $bist_enable_value}] }
-  set bist_enable [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-}
 # function: the BIST enable register holds its reset value, so the spine's path into each stripe's bist_en is not timed
-set_case_analysis $bist_enable_value $driver
+# The register is a flop with an inverted output only, whose QN carries the complement of bist_en.
+set bist_enable [get_cells {u_spine.u_bist_controller.bist_en$_*}]
+if {[llength $bist_enable] != 1} {
+  error "function: expected one BIST enable register, found [llength $bist_enable]"
+}
+set_case_analysis 1 [get_pins -of_objects $bist_enable -filter "lib_pin_name == QN"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" *]

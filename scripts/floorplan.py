@@ -42,6 +42,10 @@ def snap(value, grid, offset=0.0, mode="floor"):
     return round(offset + steps * grid, 4)
 
 
+def dbu(value):
+    return int(round(value * 1000))
+
+
 def lef_sizes():
     sizes = {}
     for path in LEFS:
@@ -234,7 +238,7 @@ def top(args):
 
     # stripes beside the trunk, pin edges facing it; the west pair mirrored
     trunk_west = snap((die_width - TRUNK_WIDTH) / 2, SITE_WIDTH)
-    trunk_east = snap(trunk_west + TRUNK_WIDTH, SITE_WIDTH, mode="ceil")
+    trunk_east = snap(trunk_west + TRUNK_WIDTH, SITE_WIDTH)
     south_y = snap(HEAD_HEIGHT, ROW_HEIGHT, mode="ceil")
     north_y = snap(die_height - HEAD_HEIGHT - stripe_height, ROW_HEIGHT)
     places = {
@@ -251,6 +255,26 @@ def top(args):
         lines.append(f"place_macro -macro_name {name} -location {{{snap(x, SITE_WIDTH):.3f} {y:.3f}}} "
                      f"-orientation {orientation}")
 
+    # The gaps between the northern and southern stripes lead nowhere but to the die's side edges.
+    # Repair once placed a chain of reset buffers there, and the router ran it down the west edge,
+    # so the rows in the gaps are cut back to the trunk.
+    gap_south = south_y + stripe_height
+    lines += ["", "# rows in the gaps between the stripes cut back to the trunk",
+              "set block [ord::get_db_block]",
+              "foreach row [$block getRows] {",
+              "  set box [$row getBBox]",
+              f"  if {{[$box yMin] < {dbu(gap_south)} || [$box yMax] > {dbu(north_y)}}} continue",
+              "  set site [$row getSite]",
+              f"  set first [expr {{({dbu(trunk_west)} - [$box xMin] + [$site getWidth] - 1) / [$site getWidth]}}]",
+              f"  set last [expr {{({dbu(trunk_east)} - [$box xMin]) / [$site getWidth]}}]",
+              "  set name [$row getName]",
+              "  set y [$box yMin]",
+              "  set x [expr {[$box xMin] + $first * [$site getWidth]}]",
+              "  set orientation [$row getOrient]",
+              "  odb::dbRow_destroy $row",
+              "  odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL [expr {$last - $first}] [$site getWidth]",
+              "}"]
+
     # link, clocks and test access on the north edge, stripe timing and field streams on the south edge
     north, south = [], []
     for name, _ in ports:
@@ -262,10 +286,10 @@ def top(args):
         else:
             sys.exit(f"floorplan: port {name} has no edge")
 
-    # The stripes' scan pins meet the test access ports without a register, across the die at the
-    # core clock, so they take the middle of the north edge beside the trunk, each stripe on its own
-    # side and the southern stripes nearest the trunk. The spine's chains, the clocks and the clock
-    # mux's select sit beside them. The stripe timing and the stall take the middle of the south
+    # The clocks and the clock mux's select take the middle of the north edge, above the trunk that
+    # carries them to the clock mux. The stripes' scan pins meet the test access ports without a
+    # register, across the die at the core clock, so they stand on either side, each stripe on its
+    # own side and the southern stripes nearest the trunk. The spine's chains sit beside them. The stripe timing and the stall take the middle of the south
     # edge, the field streams its two sides.
     scan = stripe_scan_ports(args.netlist, "larch_lsf")
     middle_west = scan["u_stripe0"] + scan["u_stripe1"]
@@ -275,7 +299,7 @@ def top(args):
     clocks = [name for name in north if name in ("clk", "scan_clk", "tst_mode")]
     outer = [name for name in north if name not in middle_west + middle_east + spine_scan + clocks]
     half = len(outer) // 2
-    north = (outer[:half] + clocks + spine_scan[:len(spine_scan) // 2] + middle_west + middle_east
+    north = (outer[:half] + spine_scan[:len(spine_scan) // 2] + middle_west + clocks + middle_east
              + spine_scan[len(spine_scan) // 2:] + outer[half:])
     centre = [name for name in south if name.split("[")[0] in ("st_frame", "st_line", "st_pixel", "st_ready", "fs_stall")]
     sides = [name for name in south if name not in centre]

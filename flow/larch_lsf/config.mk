@@ -35,10 +35,22 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+# The spine's cells fill under a tenth of the trunk and heads. Timing-driven placement diverged
+# after the repair at an overflow of 0.29 and went back to a state at 0.2, which left 142 cells more
+# than 20 um inside the stripes (run top_route_5). Without that last repair, without the routability
+# mode and with a target overflow of 0.05 it converged with 7 there and 109 ps of setup slack in the
+# placement estimate. Without the timing-driven mode the reset and scan enable nets became chains of
+# 30 buffers, 2 ns long.
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -timing_driven_net_reweight_overflow {79 64 49}
 export PRE_GLOBAL_PLACE_TCL = $(LSF_ROOT)/flow/larch_lsf/port_registers.tcl
 export LSF_PINNED_PORTS = fs_*
 export POST_GLOBAL_PLACE_TCL = $(LSF_ROOT)/flow/larch_lsf/global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(LSF_ROOT)/flow/larch_lsf/detail_place.tcl
+# Repair places the buffers of long nets on their Steiner trees, some of them over a stripe up to
+# 45 um from the nearest row (wire478 of run top_route_6), beyond the legalizer's default reach
+# of 500 sites and 100 rows (27 um). It may move them up to 100 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export POST_DETAIL_PLACE_TCL = $(LSF_ROOT)/flow/connect_supplies.tcl
 
 # scan: the spine's four chains; the reset synchronizer's first stage stays out of them
@@ -55,27 +67,26 @@ export SCAN_SKIP = *first_stage*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LSF_STRIPE_VIEWS)/lsf_stripe_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LSF_STRIPE_VIEWS)/lsf_stripe_fast.lib
-# Extraction read the link inputs' hold up to 12 ps worse than the flow's estimate at the fast corner,
-# so hold is repaired with a margin of 20 ps.
+# Hold is repaired against the ports' own budgets with a margin of 10 ps. With 5 ps, the routed top
+# of run top_route_6 missed hold by 1.4 ps at the fast corner on one scan path inside the spine. The
+# link inputs keep 12 ps more in the flow's constraints.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # clock tree: repair follows in POST_CTS_TCL, once the constraints are read again against the built tree
 export PRE_CTS_TCL = $(LSF_ROOT)/flow/larch_lsf/pre_cts.tcl
 export POST_CTS_TCL = $(LSF_ROOT)/flow/larch_lsf/post_cts.tcl
 export LSF_FLOW_SDC = $(LSF_ROOT)/flow/larch_lsf/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Sink clusters of 16 within 25 um, as in the stripe, brought the spread of the spine registers'
-# clock arrivals at the slow corner from 125 to 91 ps, and the port registers' skew about their
-# mean is limited to 50 ps.
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 25
-# The views of stripe run stripe_route_5 give a maximum clock tree path 60 to 75 ps longer than
-# those of stripe_route_3, while the stripe's port arcs moved by about 20 ps. Balanced by that
-# maximum, the test access inputs to the stripes missed by 79 ps at global routing, against 36 ps
-# with the earlier views, so the stripes are clocked 50 ps later than the tree builder's balance.
-export LSF_STRIPE_CLOCK_OFFSET = 50
+# The tree builder balances only the spine's registers, below the tap that PRE_CTS_TCL builds; the
+# stripes' clock branches are the script's own. Its buffers on long wires stand at most 35 um apart.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 35 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -clk_nets clknet_spine
+# The mean clock latency of the stripe's port registers from its clock pin at the slow corner, from
+# the stripe's sign-off (port_skew, 277.6 ps in run stripe_eco_1). The stripe's slow view bounds
+# it by its clock tree's shortest and longest paths, 196 and 327 ps.
+export LSF_STRIPE_PORT_LATENCY = 278
 
 # The stripes' inputs limit slew to 320 ps, and extraction read the spine's nets to the four stripes'
 # lv_data pins at up to 380 ps after a repair with a margin of 20%, so the margin is 30%.

@@ -18,8 +18,7 @@ unset_case_analysis [get_ports {tst_mode scan_clk}]
 # against 240 ps.
 set_max_transition 240 [current_design]
 
-# Flat timing takes the mean clock arrival over every register, most of them in the stripes, as the
-# reference of the port budgets, and read the inputs' hold up to 15 ps worse than this flow at the
-# fast corner. The flow repairs the inputs' hold 25 ps beyond their budget. fs_stall has no room for
-# hold delay within its 350 ps, and its register's clock is placed instead (POST_CTS_TCL).
-set_input_delay {*}$outside -min -25 [get_ports {lk_valid lk_data[*] st_frame st_line st_pixel tst_si[*]}]
+# Extraction read the link inputs' hold up to 12 ps worse than the flow's estimate at the fast
+# corner (run top_route_1), since their wires from the north edge are long. The flow repairs their
+# hold 12 ps beyond the budget.
+set_input_delay {*}$outside -min -12 [get_ports {lk_valid lk_data[*]}]

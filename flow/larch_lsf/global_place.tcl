@@ -6,14 +6,21 @@ foreach name $::port_registers {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
+# clock mux
+# The clock mux stands on the trunk between the stripes' clock roots, from which the top's clock
+# branches start (PRE_CTS_TCL).
+source $::env(LSF_ROOT)/flow/larch_lsf/clock_points.tcl
+set clock_mux [$block findInst [get_full_name [get_cells -filter "ref_name =~ AO22*" *u_clock_mux*]]]
+$clock_mux setLocation [expr {$trunk_x - [[$clock_mux getMaster] getWidth] / 2}] $clock_mux_y
+$clock_mux setPlacementStatus PLACED
+
 # clock inputs to the clock mux
-# The clock mux stands near the middle of the die, about 220 um from the clk and scan_clk pins, and
+# The clock mux stands near the middle of the die, about 220 um below the clk and scan_clk pins, and
 # the tree builder leaves a net with one sink alone. Their wires read up to 381 ps of slew at the
 # mux after routing, so each gets a BUFx12 at its pin and then one every 40 um or less. Buffers
 # already on the way are moved to the pin.
 source $::env(LSF_ROOT)/flow/larch_lsf/clock_repeaters.tcl
 estimate_parasitics -placement
-set core [$block getCoreArea]
 foreach port_name {clk scan_clk} {
   set bterm [$block findBTerm $port_name]
   set box [$bterm getBBox]
