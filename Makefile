@@ -65,15 +65,12 @@ $(STRIPE_ECO): $(STRIPE)/results/5_route.odb flow/lsf_stripe/eco.tcl
 stripe-gds: stripe-eco
 	$(call orfs,lsf_stripe,finish)
 
-# hand-off views of the routed stripe, one openroad session a corner
-STRIPE_VIEWS := $(STRIPE)/views
+# Hand-off views of the routed stripe (mk/views.mk). The project's flat timing reads one SPEF of the
+# stripe at every corner, which is the slow corner's.
+STRIPE_VIEWS ?= $(STRIPE)/views
 stripe-views: stripe-gds
-	$(call orfs,lsf_stripe,run RUN_SCRIPT=$(LSF_ROOT)/flow/lsf_stripe/views.tcl RUN_LOG_NAME_STEM=views_slow LSF_VIEW_CORNER=slow LSF_VIEWS=$(STRIPE_VIEWS))
-	$(call orfs,lsf_stripe,run RUN_SCRIPT=$(LSF_ROOT)/flow/lsf_stripe/views.tcl RUN_LOG_NAME_STEM=views_fast LSF_VIEW_CORNER=fast LSF_VIEWS=$(STRIPE_VIEWS))
-	$(call orfs,lsf_stripe,run RUN_SCRIPT=$(LSF_ROOT)/flow/lsf_stripe/views.tcl RUN_LOG_NAME_STEM=views_typical LSF_VIEW_CORNER=typical LSF_VIEWS=$(STRIPE_VIEWS))
-	cp $(STRIPE)/results/6_final.v $(STRIPE_VIEWS)/lsf_stripe.v
-	cp $(STRIPE)/results/6_final.spef $(STRIPE_VIEWS)/lsf_stripe.spef
-	cp $(STRIPE)/results/6_final.gds $(STRIPE_VIEWS)/lsf_stripe.gds
+	$(MAKE) stripe-view-files
+	cp $(STRIPE_VIEWS)/lsf_stripe_slow.spef $(STRIPE_VIEWS)/lsf_stripe.spef
 
 # early views of the placed stripe, from which the top is placed in CI before the stripe is routed
 STRIPE_EARLY_VIEWS := $(STRIPE)/early_views
@@ -133,3 +130,4 @@ clean-flow:
 -include mk/bench.mk
 -include mk/checks.mk
 -include mk/signoff.mk
+-include mk/views.mk

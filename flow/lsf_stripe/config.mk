@@ -71,4 +71,4 @@ export SLEW_MARGIN = 20
 
 # routing and final report; the stock metrics are replaced by the hooks' own corner reports
 export SKIP_REPORT_METRICS = 1
-export POST_FINAL_REPORT_TCL = $(LSF_ROOT)/flow/lsf_stripe/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(LSF_ROOT)/flow/final_report.tcl

@@ -1,0 +1,15 @@
+# The timing views are written without a driving cell on clk, because write_timing_model would count
+# that cell's delay into every arc of the view. The tool sets port delays, loads and derates aside
+# while it writes a view, but a load that the session has already timed stays in every
+# clock-to-output arc (about 18 ps at SS for 6 fF), so none of them is given here.
+
+# core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+
+# the clock mux passes clk; the scan enable and the BIST enable stay free, so that the scan and
+# BIST paths keep their arcs as in the stripe's views
+set_case_analysis 0 [get_ports tst_mode]
+set_case_analysis 0 [get_ports scan_clk]
+
+# drivers: the SoC's buffers on every input but the clocks
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" {rst_n lk_* st_* fs_* tst_*}]

@@ -1,0 +1,146 @@
+# hand-off views of both levels, their check against the layouts, and the hand-off folder
+
+VIEWS_THREADS ?= $(NUM_CORES)
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func bist shift
+
+# the databases that the views are written from, and the views; point them at copies for development
+STRIPE_VIEW_RESULTS ?= $(STRIPE)/results
+TOP_VIEW_RESULTS ?= $(TOP)/results
+TOP_VIEWS ?= $(TOP)/views
+
+# One openroad session with the flow's settings of level $(1): script $(2) on the database in $(3),
+# with the views in $(4), its log in $(5)/$(6).log and the settings $(7). The top's flow names no
+# typical libraries, so they are given here, the stripe's typical view among them.
+view_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LSF_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(5)) RESULTS_DIR=$(abspath $(5)) LOG_DIR=$(abspath $(5)) REPORTS_DIR=$(abspath $(5)) \
+	OBJECTS_DIR=$(abspath $(5)) NUM_CORES=$(VIEWS_THREADS) \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(if $(filter larch_lsf,$(1)),$(LSF_STRIPE_VIEWS)/lsf_stripe_typical.lib)' \
+	run RUN_SCRIPT=$(LSF_ROOT)/$(2) RUN_LOG_NAME_STEM=$(6) \
+	LSF_VIEW_RESULTS=$(abspath $(3)) LSF_VIEWS=$(abspath $(4)) $(7)
+
+# every view of level $(1) from the database in $(2) into $(3): one session a corner, then one a mode
+define write_views
+	rm -rf $(3)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(1),flow/views.tcl,$(2),$(3),$(3)/logs,views_$(corner),LSF_VIEW_CORNER=$(corner) LSF_VIEW_SDC=$(LSF_ROOT)/flow/$(1)/views.sdc) &&) true
+	$(foreach mode,$(VIEW_MODES),$(call view_session,$(1),flow/view_constraints.tcl,$(2),$(3),$(3)/logs,constraints_$(mode),LSF_VIEW_MODE=$(mode)) &&) true
+	cp $(2)/6_final.v $(3)/$(1).v
+	cp $(2)/6_final.gds $(3)/$(1).gds
+endef
+
+# the views of a level, file by file
+view_files = $(1).lef $(1).gds $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
+
+.PHONY: stripe-view-files top-views top-view-files views-check views-check-stripe views-check-top \
+	views-check-damaged handoff
+
+stripe-view-files:
+	$(call write_views,lsf_stripe,$(STRIPE_VIEW_RESULTS),$(STRIPE_VIEWS))
+
+top-views: top-gds
+	$(MAKE) top-view-files
+
+top-view-files:
+	$(call write_views,larch_lsf,$(TOP_VIEW_RESULTS),$(TOP_VIEWS))
+
+# Each level's views against its layout and timing: the sessions of scripts/views_check.tcl write the
+# layout's own figures, and scripts/views_check.py compares. A session that fails leaves its figures
+# out, and the comparison then fails.
+VIEWS_CHECK := $(CHECKS)/views
+VIEWS_CHECK_PARTS ?= lef netlist gds spef liberty sdc
+VIEWS_CHECK_CORNERS ?= $(VIEW_CORNERS)
+VIEWS_CHECK_MODES ?= $(VIEW_MODES)
+
+# check_views LEVEL RESULTS VIEWS WORK
+define check_views
+	rm -rf $(4)
+	mkdir -p $(4)
+	-for corner in $(VIEWS_CHECK_CORNERS); do \
+		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$$corner,LSF_VIEW_CORNER=$$corner LSF_VIEW_SDC=$(LSF_ROOT)/flow/$(1)/views.sdc LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
+	done
+	-$(if $(filter sdc,$(VIEWS_CHECK_PARTS)),for mode in $(VIEWS_CHECK_MODES); do for source in signoff handoff; do \
+		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$${mode}_$$source,LSF_VIEW_MODE=$$mode LSF_CHECK_SOURCE=$$source LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
+	done; done)
+	$(PYTHON) scripts/views_check.py --level $(1) --views $(3) --results $(2) --work $(4) \
+		--parts $(VIEWS_CHECK_PARTS) --corners $(VIEWS_CHECK_CORNERS) --modes $(VIEWS_CHECK_MODES)
+endef
+
+views-check:
+	@status=0; for level in stripe top; do $(MAKE) --no-print-directory views-check-$$level || status=1; done; exit $$status
+
+views-check-stripe:
+	$(call check_views,lsf_stripe,$(STRIPE_VIEW_RESULTS),$(STRIPE_VIEWS),$(VIEWS_CHECK)/lsf_stripe)
+
+views-check-top:
+	$(call check_views,larch_lsf,$(TOP_VIEW_RESULTS),$(TOP_VIEWS),$(VIEWS_CHECK)/larch_lsf)
+
+# The top's views check once on each kind of damaged view, which it must fail; a folder of links to
+# the good views with one file replaced stands for each. This target passes when every one fails.
+VIEWS_DAMAGED := $(CHECKS)/damaged/views
+views_damaged_folder = rm -rf $(VIEWS_DAMAGED)/$(1) && mkdir -p $(VIEWS_DAMAGED)/$(1) && \
+	for file in $(call view_files,larch_lsf); do ln -s $(abspath $(TOP_VIEWS))/$$file $(VIEWS_DAMAGED)/$(1)/$$file; done && \
+	rm $(VIEWS_DAMAGED)/$(1)/$(2)
+views_damaged_check = ! $(MAKE) --no-print-directory views-check-top TOP_VIEWS=$(VIEWS_DAMAGED)/$(1) \
+	VIEWS_CHECK=$(VIEWS_DAMAGED)/$(1)/check VIEWS_CHECK_PARTS="$(2)" VIEWS_CHECK_CORNERS="$(3)"
+
+views-check-damaged:
+	@echo "== the first pin of the LEF moved by one track"
+	$(call views_damaged_folder,lef,larch_lsf.lef)
+	awk '/^  PIN / && !seen { pin = 1; seen = 1 } pin && /^ *RECT / { $$3 = $$3 + 0.048; $$5 = $$5 + 0.048; pin = 0; print "        RECT  " $$2 " " $$3 " " $$4 " " $$5 " ;"; next } { print }' \
+		$(TOP_VIEWS)/larch_lsf.lef > $(VIEWS_DAMAGED)/lef/larch_lsf.lef
+	$(call views_damaged_check,lef,lef,typical)
+	@echo "== the netlist without its first spine register"
+	$(call views_damaged_folder,netlist,larch_lsf.v)
+	awk '/^ SDFH/ && !done { skip = 1; done = 1 } !skip { print } skip && /\);$$/ { skip = 0 }' \
+		$(TOP_VIEWS)/larch_lsf.v > $(VIEWS_DAMAGED)/netlist/larch_lsf.v
+	$(call views_damaged_check,netlist,lef netlist,typical)
+	@echo "== the stripe's GDS in place of the top's"
+	$(call views_damaged_folder,gds,larch_lsf.gds)
+	cp $(STRIPE_VIEWS)/lsf_stripe.gds $(VIEWS_DAMAGED)/gds/larch_lsf.gds
+	$(call views_damaged_check,gds,lef gds,typical)
+	@echo "== the slow SPEF cut after half of its nets"
+	$(call views_damaged_folder,spef,larch_lsf_slow.spef)
+	awk -v half=$$(( $$(grep -c '^\*D_NET' $(TOP_VIEWS)/larch_lsf_slow.spef) / 2 )) '/^\*D_NET/ { count++ } count > half { exit } { print }' \
+		$(TOP_VIEWS)/larch_lsf_slow.spef > $(VIEWS_DAMAGED)/spef/larch_lsf_slow.spef
+	$(call views_damaged_check,spef,lef spef,typical slow)
+	@echo "== a fast view with the slow view's arcs, as several corners in one session give"
+	$(call views_damaged_folder,liberty_corners,larch_lsf_fast.lib)
+	sed 's/larch_lsf_slow/larch_lsf_fast/; s/nom_temperature *: .*/nom_temperature : 0.0;/; s/nom_voltage *: .*/nom_voltage : 0.77;/' \
+		$(TOP_VIEWS)/larch_lsf_slow.lib > $(VIEWS_DAMAGED)/liberty_corners/larch_lsf_fast.lib
+	$(call views_damaged_check,liberty_corners,lef liberty,typical fast)
+	@echo "== a slow view written with a driving cell on clk"
+	$(call views_damaged_folder,liberty_clock,larch_lsf_slow.lib)
+	(cat flow/larch_lsf/views.sdc; echo "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]") \
+		> $(VIEWS_DAMAGED)/liberty_clock/views.sdc
+	$(call view_session,larch_lsf,flow/views.tcl,$(TOP_VIEW_RESULTS),$(VIEWS_DAMAGED)/liberty_clock/written,$(VIEWS_DAMAGED)/liberty_clock/written,views_slow,LSF_VIEW_CORNER=slow LSF_VIEW_SDC=$(abspath $(VIEWS_DAMAGED))/liberty_clock/views.sdc) > /dev/null
+	cp $(VIEWS_DAMAGED)/liberty_clock/written/larch_lsf_slow.lib $(VIEWS_DAMAGED)/liberty_clock/larch_lsf_slow.lib
+	$(call views_damaged_check,liberty_clock,lef liberty,typical slow)
+	@echo "== the hand-off SDC of func with the level link's input budget at 350 ps"
+	$(call views_damaged_folder,sdc,larch_lsf_func.sdc)
+	sed 's/-max 450 \[get_ports {lk_valid lk_data\[\*\]}\]/-max 350 [get_ports {lk_valid lk_data[*]}]/' \
+		$(TOP_VIEWS)/larch_lsf_func.sdc > $(VIEWS_DAMAGED)/sdc/larch_lsf_func.sdc
+	! cmp -s $(TOP_VIEWS)/larch_lsf_func.sdc $(VIEWS_DAMAGED)/sdc/larch_lsf_func.sdc
+	$(call views_damaged_check,sdc,lef sdc,typical) VIEWS_CHECK_MODES=func
+	@echo "VIEWS CHECK DAMAGED: every damaged view failed"
+
+# Both levels' views in one folder, a sub-folder a level, with a list of every file's name, size and
+# sha256. A missing or empty view fails the target.
+HANDOFF ?= build/handoff
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lsf_stripe $(HANDOFF)/larch_lsf
+	@status=0; \
+	for file in $(call view_files,lsf_stripe); do \
+		if [ -s $(STRIPE_VIEWS)/$$file ]; then cp $(STRIPE_VIEWS)/$$file $(HANDOFF)/lsf_stripe/; \
+		else echo "missing view $(STRIPE_VIEWS)/$$file"; status=1; fi; \
+	done; \
+	for file in $(call view_files,larch_lsf); do \
+		if [ -s $(TOP_VIEWS)/$$file ]; then cp $(TOP_VIEWS)/$$file $(HANDOFF)/larch_lsf/; \
+		else echo "missing view $(TOP_VIEWS)/$$file"; status=1; fi; \
+	done; \
+	exit $$status
+	cd $(HANDOFF) && find lsf_stripe larch_lsf -type f | sort | while read file; do \
+		printf '%s %s %s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	done > MANIFEST
+	@echo "hand-off: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"

@@ -1,0 +1,113 @@
+set design $::env(DESIGN_NAME)
+set views $::env(LSF_VIEWS)
+set work $::env(LSF_CHECK_WORK)
+file mkdir $work
+
+# worst slack at every port, rising and falling, setup and hold; "none" where no path is timed
+proc write_port_slacks {path} {
+  set file [open $path w]
+  foreach clock [all_clocks] {
+    puts $file "clock\t[get_name $clock]\t[get_property $clock period]"
+  }
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
+    set row [list port [get_full_name $port] $direction]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        if {$direction eq "input"} {
+          set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1]
+        } else {
+          set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1]
+        }
+        set slack none
+        foreach end $ends {
+          set value [get_property $end slack]
+          if {$slack eq "none" || $value < $slack} { set slack $value }
+        }
+        lappend row $slack
+      }
+    }
+    puts $file [join $row \t]
+  }
+  close $file
+}
+
+# a session of one mode's constraints, or of one corner below
+if {[info exists ::env(LSF_VIEW_MODE)]} {
+  set mode $::env(LSF_VIEW_MODE)
+  set source $::env(LSF_CHECK_SOURCE)
+  foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $::env(LSF_VIEW_RESULTS)/6_final.odb
+  read_spef $views/${design}_slow.spef
+
+  # the mode's constraints as sign-off reads them, or the hand-off SDC of the mode
+  if {$source eq "signoff"} {
+    set ::clock_tree_built 1
+    source $::env(LSF_ROOT)/constraints/${design}_$mode.sdc
+  } else {
+    source $views/${design}_$mode.sdc
+  }
+  set_propagated_clock [all_clocks]
+  write_port_slacks $work/${mode}_$source.tsv
+  set file [open $work/${mode}_$source.done w]
+  puts $file [format "slack\t%.4f\t%.4f" [sta::worst_slack -max] [sta::worst_slack -min]]
+  close $file
+  exit
+}
+
+set corner $::env(LSF_VIEW_CORNER)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(LSF_VIEW_RESULTS)/6_final.odb
+
+# the layout's outline and pins, and its abstract and netlist written afresh
+if {$corner eq "typical"} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set file [open $work/layout.tsv w]
+  set die [$block getDieArea]
+  puts $file [format "die\t%.4f\t%.4f\t%.4f\t%.4f" [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micron}] \
+    [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
+  foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [format "%s %.4f %.4f %.4f %.4f" [[$box getTechLayer] getName] [expr {[$box xMin] / $micron}] \
+          [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+      }
+    }
+    puts $file [join [list pin [$bterm getName] [$bterm getIoType] [$bterm getSigType] {*}$shapes] \t]
+  }
+  close $file
+  write_abstract_lef -bloat_occupied_layers $work/$design.lef
+  source $::env(SCRIPTS_DIR)/util.tcl
+  write_verilog $work/$design.v -remove_cells [find_physical_only_masters]
+}
+
+# parasitics extracted afresh, and the view's SPEF of the corner for the timing below
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $work/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
+# the constraints of the timing views, with every data port at the clock's edge
+source $::env(LSF_VIEW_SDC)
+set_propagated_clock [all_clocks]
+set clock [lindex [all_clocks] 0]
+set clock_ports {}
+foreach pin [get_property $clock sources] {
+  lappend clock_ports [get_full_name $pin]
+}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} { set_input_delay 0 -clock $clock $port }
+}
+set_output_delay 0 -clock $clock [all_outputs]
+write_port_slacks $work/${corner}_ports.tsv
+sta::redirect_file_begin $work/${corner}_latency.txt
+report_clock_latency -include_internal_latency -digits 4
+sta::redirect_file_end
+close [open $work/$corner.done w]
