@@ -314,10 +314,11 @@ opcode in bits 63 to 60 and register address in bits 59 to 52.
        The reload may be sent during the run, since the block holds it
        until the run ends.
 
-A run takes 20,529 cycles from the decode of the start when the streams are
+A run takes 20,523 cycles from the decode of the start when the streams are
 empty, 20.5 us at 1.0 GHz, against the limit of 40,000. The count is the same
-in the RTL bench (``test=bist``) and in the gate-level simulations of the
-final netlists of runs ``stripe_eco_1`` and ``top_route_5`` at sign-off. A
+on the RTL and on the final netlists of both levels in ``make bist-demo``,
+which also shows one stuck read bit reported at its own macro alone. The
+bench's mid-traffic run (``test=bist``) counts 20,529. A
 receiver that holds ``fs_stall`` high delays the march for as long as a word
 waits. The reload takes about 6,800 cycles more at one link word a cycle. A
 reset during a run stops it and leaves every macro's contents undefined.

@@ -376,9 +376,9 @@ D1 to D6 repeat the patterns 01, 0011, 0000_1111, 8 zeros and 8 ones, 16 and
 16, 32 and 32 from bit 0, and D7 holds 64 zeros in bits 63 to 0 and 64 ones
 above them. A 64-bit macro takes the low 64 bits. A run takes 20,480 march
 cycles plus the drain, the enable pipeline and the settling of the fail
-flags, 20,529 cycles in all from the decode of the start when the streams are
+flags, 20,523 cycles in all from the decode of the start when the streams are
 empty, and under 21,000 cycles with the drain of a stream that is not
-stalled.
+stalled (20,529 in the bench's run ``test=bist``).
 
 BIST_FAIL holds, for each macro, whether any read of the last run differed from
 the expected word. It is cleared in the cycle after the start is decoded, so a

@@ -382,17 +382,33 @@ within 50 ps, so an ECO stage on the routed database swaps the leaf buffers
 of port registers that arrive more than 20 ps from that mean to a slower or
 faster Vt of the same footprint.
 
-The top's tree is balanced against the stripes' insertion delay, which the
-stripe's timing views give at each corner. The tree builder balances a stripe
-by its latest internal register, which left the stripe's port registers
-about 45 ps early, so the stripes' clock pins are clocked 50 ps later than the
-builder's balance. The clocks reach each stripe's ``clk`` pin and the clock
-mux through repeaters at most 40 um apart, and long branches of the top's tree
-are given buffers after it is built, as in the stripe. The spine's registers that
-exchange data with a stripe are clocked within 50 ps of that stripe's port
-registers at the slow corner. The project's clock report measures the slew
-at every pin of both levels' trees, the insertion delay and the skew, at
-every corner and mode on the final layout.
+The top's clock distribution is built from the floorplan by the flow's own
+script. The ``clk`` and ``scan_clk`` pins stand in the middle of the north
+edge, above the trunk, and reach the clock mux through BUFx12 repeaters at
+most 40 um apart. The mux stands on the trunk between the two stripe rows and
+drives two equal root buffers. The stripe root drives one branch north and one
+south, each about 102 um long with BUFx12 at most 35 um apart, to a junction
+between each pair of stripe clock pins, and each ``clk`` pin has a buffer of
+its own just outside the stripe. The spine's registers lie along the whole
+trunk as well as in the heads, so the spine root drives a chain of buffers
+north and south along the trunk, at most 40 um apart. Each buffer of a chain
+also drives a tap for the trunk's registers nearest to it, and the last one
+in each head drives one tap for each quarter of the head. The tree builder
+balances the registers below each tap.
+
+The taps lie at different depths of the chains, so buffers ahead of each tap
+delay it until the mean clock arrival of its registers at the slow corner is
+within 12 ps of the latest tap's. The stripes' port registers are clocked
+278 ps after the stripe's ``clk`` pin at the slow corner, the mean of the
+stripe's own sign-off, which lies between the shortest and the longest clock
+tree path of its slow view (196 and 327 ps). Buffers ahead of the earlier of
+the two roots then bring the mean arrival of the spine's port registers
+within half a buffer of the stripes' port registers. Both offsets are
+printed by the clock tree stage. Every pin of both trees must stay within
+60 ps of slew at every corner, the port registers of each level within 50 ps
+of their mean, and the spine's and the stripes' port registers within 50 ps
+of each other. The project's clock report measures these on the final layout
+at every corner and mode.
 
 BIST
 ----
@@ -407,9 +423,9 @@ sticky fail flag.
 March C- is 10 operations an address, 2,560 cycles for 256 addresses. The
 eight data backgrounds of the interface document take 20,480 cycles, and the
 drain, the enable pipeline and the compare latency add under 100, well inside
-the limit of 40,000 cycles. A run from empty streams takes 20,529 cycles in
-the RTL bench and in the gate-level simulations of the final netlists of runs
-``stripe_eco_1`` and ``top_route_5``.
+the limit of 40,000 cycles. A run from empty streams takes 20,523 cycles on
+the RTL and on the final netlists (``make bist-demo``), and 20,529 in
+mid-traffic in the bench's run ``test=bist``.
 
 Scan
 ----

@@ -17,7 +17,7 @@ and active tables, the kernels, the line and column counters and the error
 bits. Contents that the specification leaves undefined are tracked, and a
 word computed from them is not checked. ``model/lsf_cases.py`` writes the
 stimulus and expected words of each run to ``tests/cases/``, and
-``tests/test_model.py`` holds the model to hand-computed cases (13 tests).
+``tests/test_model.py`` holds the model to hand-computed cases (14 tests).
 
 Runs
 ----
@@ -39,25 +39,38 @@ Runs
        long gaps, with the latency asserted.
    * - ``test=stall`` (two seeds)
      - ``fs_stall`` raised and released in every phase of a pixel and of a
-       kernel read, each word checked to transfer exactly once, and frame
-       strobes that take a commit while pixels are held in the request FIFO.
+       kernel read, each word checked to transfer exactly once, frame
+       strobes that take a commit while pixels are held in the request FIFO,
+       and stall pulses starting in each of the 14 cycles after a line
+       strobe and after a frame strobe, and on the pixel just before either.
    * - ``test=bist``
      - BIST entered in mid-traffic, all 32 fail flags read back as passing,
-       then kernels and a level set loaded again and video checked.
+       then kernels and a level set loaded again and video checked. A second
+       run is started under a 150-cycle stall, so that its drain must wait,
+       with STATUS, BIST_FAIL and BIST_CYCLES read during the run, a second
+       start ignored, a COMMIT decoded and the whole reload sent during it.
    * - ``test=bist_fault`` (two seeds)
      - A read bit stuck in one macro, which alone must read as failing, then
        runs with a bit stuck in every macro, at every byte of the word over
-       the two seeds.
+       the two seeds. BIST_FAIL reads 0 right after a start that follows a
+       failed run.
    * - ``test=config``
-     - Kernel writes during video (unchanged contents, and kernels that the
-       active tables do not use), table writes during video, a frame with no
-       commit, a partial level set, illegal tables with every kind of rule
-       break at every entry and their error bits, and illegal entries in
-       video.
+     - Kernel writes during video (unchanged contents, kernels that the
+       active tables do not use, and a kernel in use, whose pixels may take
+       either word inside the rewrite window and must take the new one
+       after it), interleaved kernel quarters and a kernel over 23, table
+       writes during video, level words and a shift behind a pending COMMIT,
+       two COMMITs in a row, a COMMIT placed from 2 cycles before to 3 cycles
+       after a frame strobe, a READ beside a swapping frame strobe, a frame
+       with no commit, a partial level set, illegal tables with every kind
+       of rule break at every entry and their error bits, and illegal
+       entries in video.
    * - ``test=reset`` (three seeds)
      - Reset at its minimum length in mid-traffic from a random state, a
        link word and a strobe offered in the first cycle that the ready
-       outputs rise, and video after the reset without a new commit.
+       outputs rise, video after the reset without a new commit, reset with
+       a COMMIT pending, which is lost, and reset at a random cycle of a BIST
+       march, after which the registers read 0.
    * - ``test=edges``
      - Windows at the four panel edges and at the stripe boundaries, and a
        burst of pixels on every zone row under two row tables.
@@ -93,8 +106,17 @@ runs them after the command at both levels:
    * - check
      - what it holds
    * - scan shift
-     - a pattern shifted through every chain of the final stripe netlist
-       arrives bit for bit
+     - a pattern shifted through the 12 chains of the stripe's final database,
+       and through all 52 chains of the top's final netlist with the stripe's
+       final netlist, arrives bit for bit after as many cycles as the flow's
+       chain reports give
+   * - BIST run time
+     - a BIST run on the RTL and on the final netlists of both levels, with one
+       read bit stuck in one macro, ends within 40,000 cycles and reads back as
+       a fail of that macro alone
+   * - hand-off views
+     - each level's LEF, netlist, GDS, SPEF, Liberty and mode SDC agree with
+       its final layout and its timing at each corner
    * - four-state
      - no control output of either level's netlist is unknown after reset
    * - flat timing
@@ -114,6 +136,67 @@ runs them after the command at both levels:
 Each check was seen to fail once on a damaged input. The record of the
 project's own checks in the runs folder gives the commands, the figures and
 the failing lines.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-check`` runs ``scripts/scan_shift.py`` at both levels in Icarus,
+with the kit's cell models in every Vt flavour and the fakeram models. The
+stripe's netlist is written from its final database. The top is simulated
+from its final netlist with the stripe's final netlist in its four instances,
+in shift mode as the shift constraints define it: ``tst_mode`` and
+``tst_scan_en`` at 1, ``clk`` at 0, ``scan_clk`` at 100 MHz and every other
+input at 0. A random pattern of 500 bits enters each chain at ``tst_si`` and
+must leave at ``tst_so`` after exactly as many cycles as the chain has flops,
+inverted when that number is odd, because every flop passes its QN output on.
+The lengths are read from the flow's chain reports, the spine's for bits 48 to
+51 and the stripe's for bits 12s to 12s+11 of stripe s. A missing report, a
+line that does not parse, a chain that the reports skip or give twice, and
+scan ports of another width than the number of reported chains each fail the
+check. ``make top-scan-check-damaged`` leaves the last scan output of
+``u_stripe2`` open and passes only when the check reports wrong bits.
+
+The four stripes have chains of equal length, so the shift cannot tell whether
+a stripe's chains are joined to the wrong group of 12 bits. It runs without
+delays and so shows the connections and lengths of the chains, not their hold
+timing in shift mode, which flat timing covers.
+
+BIST run time
+~~~~~~~~~~~~~
+
+``make bist-demo`` builds the bench ``tests/bist_demo/bist_demo_tb.sv`` in
+Verilator on the RTL and on the top's final netlist with the stripe's final
+netlist in its four instances. Each build runs twice, with one read bit stuck
+in one macro model: bit 77 of kernel macro 3 of stripe 2 at 1, and bit 5 of
+level macro 7 of stripe 0 at 0. After reset the bench writes BIST_CTRL, polls
+STATUS until done is set and busy is clear, and reads BIST_CYCLES and
+BIST_FAIL. A run passes when BIST_CYCLES and the bench's own count, from the
+transfer of the start to the first STATUS that shows done, are both at most
+40,000, the register's count is not larger than the bench's, and BIST_FAIL has
+exactly the faulted macro's bit set. ``make bist-demo-damaged`` runs the RTL
+once expecting the flag in stripe 1 and once with a limit of 20,000 cycles, and
+passes only when both runs fail.
+
+The gate-level runs are two-state. Icarus, which is four-state, did not reach
+the start of the BIST run within 10 minutes on these netlists, and a 90-minute
+run was stopped by its time-out, so no four-state gate-level BIST run has been
+made.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views-check`` writes a fresh abstract, netlist and extraction of each
+level's final database and compares them with the hand-off views, and times
+the layout at each corner to compare every setup, hold, clock-to-output and
+clock tree arc of the Liberty views within 0.5 ps. Each mode's hand-off SDC
+must give every port's slack and the worst setup and hold at SS exactly as
+the project's constraint files do. ``make views-check-damaged`` changes one
+view at a time (a moved pin, a removed register, another GDS, a cut SPEF, a
+fast view with the slow arcs, a view written with a driving cell on the
+clock, a changed port budget) and passes only when each fails. The top's
+Liberty covers the core clock only, since ``tst_mode`` is held at 0 when it
+is written, and Liberty hold is compared on input constraints only, since the
+timing-model writer keeps no minimum clock-to-output delay.
 
 Mutants
 -------
@@ -145,11 +228,14 @@ What is not checked
 - The limit of 8 cycles from a READ's decode to its response is checked only
   as 20 cycles from its transfer, because the decode is not visible at the
   ports.
-- Whether ``lk_ready`` depends on ``lk_valid`` in the same cycle, and
-  STATUS[3], are not checked.
+- Whether ``lk_ready`` depends on ``lk_valid`` in the same cycle is not
+  checked.
 - A BIST fail flag is checked to lie in the faulted macro's stripe and kind of
   macro, not at its exact bit, because the bench knows a macro model only by
   its instance path.
-- Reset with a commit pending is not exercised.
-- The bench's run time is 21.5 s of the 40 s limit, most of it in the
+- A reset during a table swap in progress is not aimed at, and only the
+  random reset cycles may hit it.
+- The decode cycle of a link word is checked only through its transfer cycle
+  with an empty link FIFO.
+- The bench takes about 19 s of the 40 s limit, most of it in the
   ``bist_fault`` runs, which make about 206,000 cycles each.

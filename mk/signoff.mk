@@ -45,19 +45,27 @@ vt-share:
 		echo "$$netlist"; $(PYTHON) scripts/vt_share.py $$netlist || status=1; \
 	done; exit $$status
 
-# Every level is built to GDS, then signed off, then judged by the project's own checks. A failed
-# step does not stop the others, so that one run reports every miss.
+# Every level is built to GDS, then signed off, then judged by the project's own checks. The stripe's
+# sign-off runs beside the top's flow, and the own checks beside the top's sign-off, which needs the
+# stripe's. A failed step does not stop the others, so that one run reports every miss.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := views-check flat-timing memory-paths clock-report scan-check four-state vt-share bist-demo
 signoff:
-	@status=0; failed=""; \
-	for target in stripe-views top-gds; do \
-		$(MAKE) $$target || { status=1; failed="$$failed $$target"; }; \
+	@mkdir -p build/signoff; status=0; failed=""; \
+	fail() { status=1; failed="$$failed $$1"; }; \
+	$(MAKE) stripe-views || fail stripe-views; \
+	signoff run signoff/lsf_stripe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lsf_stripe \
+		> build/signoff/lsf_stripe.log 2>&1 & stripe=$$!; \
+	$(MAKE) top-views || fail top-views; \
+	wait $$stripe || fail signoff:lsf_stripe; \
+	signoff run signoff/larch_lsf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/larch_lsf \
+		> build/signoff/larch_lsf.log 2>&1 & top=$$!; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) $$check || fail $$check; \
 	done; \
-	for level in lsf_stripe larch_lsf; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || { status=1; failed="$$failed signoff:$$level"; }; \
-	done; \
-	for check in flat-timing memory-paths clock-report stripe-scan-check four-state vt-share; do \
-		$(MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
-	done; \
+	wait $$top || fail signoff:larch_lsf; \
+	$(MAKE) handoff || fail handoff; \
+	tail -n 3 build/signoff/lsf_stripe.log build/signoff/larch_lsf.log; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL:$$failed"; fi; \
 	exit $$status
 

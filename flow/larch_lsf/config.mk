@@ -78,15 +78,19 @@ export PRE_CTS_TCL = $(LSF_ROOT)/flow/larch_lsf/pre_cts.tcl
 export POST_CTS_TCL = $(LSF_ROOT)/flow/larch_lsf/post_cts.tcl
 export LSF_FLOW_SDC = $(LSF_ROOT)/flow/larch_lsf/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree builder balances only the spine's registers, below the tap that PRE_CTS_TCL builds; the
-# stripes' clock branches are the script's own. Its buffers on long wires stand at most 35 um apart.
+# The tree builder balances only the registers below each of the spine's taps, which PRE_CTS_TCL
+# builds and adds to these arguments with -clk_nets; the branches above them are the script's own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 35 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -clk_nets clknet_spine
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # The mean clock latency of the stripe's port registers from its clock pin at the slow corner, from
 # the stripe's sign-off (port_skew, 277.6 ps in run stripe_eco_1). The stripe's slow view bounds
 # it by its clock tree's shortest and longest paths, 196 and 327 ps.
 export LSF_STRIPE_PORT_LATENCY = 278
+# The routed top of run top_route_7 read the spine's port registers 34 ps later against the stripes'
+# than the placement estimate had, 40 ps behind them at the slow corner against the limit of 50 ps.
+# The spine's port registers are therefore balanced 25 ps ahead of the stripes' in the estimate.
+export LSF_SPINE_CLOCK_LEAD = 25
 
 # The stripes' inputs limit slew to 320 ps, and extraction read the spine's nets to the four stripes'
 # lv_data pins at up to 380 ps after a repair with a margin of 20%, so the margin is 30%.
@@ -98,4 +102,4 @@ export SLEW_MARGIN = 30
 export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(LSF_ROOT)/flow/larch_lsf/pre_final_report.tcl
-export POST_FINAL_REPORT_TCL = $(LSF_ROOT)/flow/larch_lsf/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(LSF_ROOT)/flow/final_report.tcl

@@ -22,3 +22,8 @@ set_max_transition 240 [current_design]
 # corner (run top_route_1), since their wires from the north edge are long. The flow repairs their
 # hold 12 ps beyond the budget.
 set_input_delay {*}$outside -min -12 [get_ports {lk_valid lk_data[*]}]
+
+# In shift mode, which reaches the spine's first scan flops through the clock mux's other leg, the
+# routed top of run top_route_7 missed hold by 2.5 ps at the fast corner on tst_si[50]. The flow
+# repairs the scan inputs' hold 10 ps beyond their budget.
+set_input_delay {*}$outside -min -10 [get_ports tst_si[*]]

@@ -22,11 +22,10 @@ foreach stripe [get_cells -filter "ref_name == lsf_stripe" *] {
 }
 estimate_parasitics -placement
 
-# spine and stripe balance
-# The stripes' port registers are clocked LSF_STRIPE_PORT_LATENCY ps after the stripe's clock pin at
-# the slow corner, the mean of the stripe's own sign-off. Buffers ahead of the earlier of the two
-# roots delay its side alike, until the mean arrival of the spine's port registers is within half a
-# buffer of the stripes' port registers. Both levels' port budgets count from these registers.
+# spine tap balance
+# Each tap's registers are balanced by the tree builder, but the taps lie at different depths of the
+# trunk chains. Buffers ahead of each tap delay it until the mean arrival of its registers at the
+# slow corner is within 12 ps, about half a buffer, of the latest tap's before the delays.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -34,13 +33,45 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+set tap_pins [dict create]
+dict for {tap names} $::tap_registers {
+  dict set tap_pins $tap [get_pins $names]
+}
+set latest [tcl::mathfunc::max {*}[lmap pins [dict values $tap_pins] {mean_arrival $pins}]]
+set inserted 0
+for {set round 0} {$round < 24} {incr round} {
+  set changed 0
+  dict for {tap pins} $tap_pins {
+    if {$latest - [mean_arrival $pins] <= 12.0} continue
+    lassign [[$block findInst $tap] getLocation] tap_x tap_y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $tap/A] \
+      -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
+      -buffer_name clkbuf_tap_delay -net_name clknet_tap_delay
+    incr changed
+  }
+  if {$changed == 0} break
+  incr inserted $changed
+  estimate_parasitics -placement
+}
+dict for {tap pins} $tap_pins {
+  puts [format "%-32s %4d registers, mean arrival %.1f ps" $tap [llength $pins] [mean_arrival $pins]]
+}
+puts "tap delay buffers: $inserted in $round rounds"
+
+# spine and stripe balance
+# The stripes' port registers are clocked LSF_STRIPE_PORT_LATENCY ps after the stripe's clock pin at
+# the slow corner, the mean of the stripe's own sign-off. Buffers ahead of the earlier of the two
+# roots delay its side alike, until the mean arrival of the spine's port registers is within half a
+# buffer of LSF_SPINE_CLOCK_LEAD ps ahead of the stripes' port registers. Both levels' port budgets
+# count from these registers.
 set spine_port_registers [get_cells -of_objects [concat \
   [get_fanout -from [get_ports -filter "direction == input" {lk_* st_* fs_*}] -endpoints_only -flat] \
   [get_fanin -to [get_ports -filter "direction == output" {lk_* st_* fs_*}] -startpoints_only -flat]]]
 set spine_port_clocks [get_pins -of_objects $spine_port_registers -filter "lib_pin_name == CLK"]
 set stripe_clocks [get_pins -of_objects [get_cells -filter "ref_name == lsf_stripe" *] -filter "lib_pin_name == clk"]
 proc balance {spine_port_clocks stripe_clocks} {
-  return [expr {[mean_arrival $spine_port_clocks] - [mean_arrival $stripe_clocks] - $::env(LSF_STRIPE_PORT_LATENCY)}]
+  return [expr {[mean_arrival $spine_port_clocks] - [mean_arrival $stripe_clocks] - $::env(LSF_STRIPE_PORT_LATENCY) \
+    + $::env(LSF_SPINE_CLOCK_LEAD)}]
 }
 set start [balance $spine_port_clocks $stripe_clocks]
 set root [expr {$start < 0 ? "clkbuf_spine_root" : "clkbuf_stripe_root"}]
@@ -58,7 +89,7 @@ while {$step < 16 && abs($offset) > $step_delay / 2 && ($step == 0 || $offset * 
   set offset $next
   incr step
 }
-puts [format "%d balance buffers ahead of %s: spine port registers (%d) %.1f ps from the stripes' port registers, were %.1f ps" \
+puts [format "%d balance buffers ahead of %s: spine port registers (%d) %.1f ps from their place, were %.1f ps" \
   $step $root [llength $spine_port_clocks] $offset $start]
 
 # The routed tree of run top_route_3 read 87 ps where the estimate had been kept under 50 ps, so
