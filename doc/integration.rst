@@ -141,25 +141,24 @@ block's ``clk`` pin.
      - FF
      - source
    * - the top's port registers, mean
-     - 736.7
-     - not read
-     - not read
-     - sign-off of ``top_route_5``
+     - 627.9
+     - 466.1
+     - 372.3
+     - sign-off of ``top_route_8``
    * - every register of both levels, mean
-     - 750.8
-     - 557.9
-     - 447.8
-     - ``make clock-report``, ``top_route_5``
+     - 700.0
+     - 522.6
+     - 420.5
+     - ``make clock-report``, ``top_route_8``
    * - every register of both levels, earliest to latest
-     - 690.5 to 898.7
-     - 513.7 to 673.4
-     - 412.2 to 544.8
-     - ``make clock-report``, ``top_route_5``
+     - 637.9 to 775.3
+     - 474.9 to 578.2
+     - 380.6 to 467.9
+     - ``make clock-report``, ``top_route_8``
 
-The top's port registers are spread over 110 ps at SS in run ``top_route_5``,
-which misses the limit of 50 ps, and the clock tree of the top is being built
-again. The insertion delay of the new tree is not yet measured, so the figures
-above are those of ``top_route_5``.
+The top's port registers lie within 29.4 ps of their mean at SS, against the
+limit of 50 ps. The specification's section on clock trees describes the
+distribution that gives these figures.
 
 ``rst_n`` may be asserted and released asynchronously. It reaches a
 two-stage synchronizer in the spine and then every register as a synchronous

@@ -404,7 +404,31 @@ stripe's own sign-off, which lies between the shortest and the longest clock
 tree path of its slow view (196 and 327 ps). Buffers ahead of the earlier of
 the two roots then bring the mean arrival of the spine's port registers
 within half a buffer of the stripes' port registers. Both offsets are
-printed by the clock tree stage. Every pin of both trees must stay within
+printed by the clock tree stage.
+
+.. list-table:: Top clock tree, func mode, run ``top_route_8``
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion delay from ``clk``, every register of both levels (ps)
+     - 638 to 775, mean 700
+     - 381 to 468, mean 421
+   * - spine's port registers exchanging with the stripes, mean (ps)
+     - 683.1
+     - 397.4
+   * - stripes' port registers, mean (ps)
+     - 682.7
+     - 412.3
+   * - top's port register skew about the mean (ps)
+     - 29.4
+     - 14.4
+   * - worst clock slew of the top's own pins (ps)
+     - 32.8
+     - 22.4
+
+Every pin of both trees must stay within
 60 ps of slew at every corner, the port registers of each level within 50 ps
 of their mean, and the spine's and the stripes' port registers within 50 ps
 of each other. The project's clock report measures these on the final layout

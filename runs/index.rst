@@ -192,6 +192,33 @@ stripes.
      - 0 (global route)
      - 0
      - 1,120
+   * - top_route_6
+     - 07a2a86
+     - GDS, sign-off without DRC
+     - +27.7
+     - 0
+     - -1.4
+     - 0 (global route)
+     - 0 (router)
+     - 1,057
+   * - top_route_7
+     - a8c0b24, see record
+     - GDS, sign-off without DRC
+     - +10.5
+     - 0
+     - -2.5
+     - 0 (global route)
+     - 0 (router)
+     - 1,083
+   * - top_route_8
+     - a8c0b24
+     - GDS, sign-off without DRC
+     - +26.2
+     - 0
+     - +1.8
+     - 0 (global route)
+     - 0 (router)
+     - 1,082
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
@@ -199,8 +226,8 @@ slow and fast corners with propagated clocks, and hold is that of the fast
 corner. ``stripe_route_1`` reads extracted parasitics, and its DRC count is
 the router's. From ``stripe_route_2`` on, a stripe run with sign-off gives
 sign-off's slack and the deck's DRC. The top's runs give the flow's final
-report, with the stripes as their timing views, except ``top_route_5``,
-which gives sign-off's. Runs marked as trials were
+report, with the stripes as their timing views, except ``top_route_5`` to
+``top_route_8``, which give sign-off's. Runs marked as trials were
 made with flow settings that changed again before they were committed, and
 their records give the settings.
 
