@@ -325,28 +325,41 @@ reset during a run stops it and leaves every macro's contents undefined.
 Views and corners
 -----------------
 
+``make handoff`` collects both levels' views in ``build/handoff``, one folder
+a level, with a list of every file, its size and its SHA-256 sum. Each level
+has the same set of views, named after the level (``NAME`` below is
+``lsf_stripe`` or ``larch_lsf``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - view
      - contents
-   * - ``lsf_stripe.lef``
-     - abstract of the stripe, 142.398 x 198.72 um, 143 signal pins on M4 on
-       the west edge, supply pins on M6
-   * - ``lsf_stripe_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models of the routed stripe at SS 0.63 V 100 C, TT 0.70 V 25 C
-       and FF 0.77 V 0 C, written from its extracted parasitics
-   * - ``lsf_stripe.v``, ``lsf_stripe.spef``, ``lsf_stripe.gds``,
-       ``lsf_stripe.sdc``
-     - final netlist, parasitics, layout and constraints of the stripe
-   * - the top
-     - run ``top_route_5`` has the routed database, netlist, parasitics, GDS
-       and constraints of ``larch_lsf``. Its own abstract and timing models
-       are not yet written.
+   * - ``NAME.lef``
+     - abstract: the stripe is 142.398 x 198.72 um with 143 signal pins on M4
+       on its west edge and supply pins on M6; the top is 299.808 x
+       433.620 um with its signal pins on M5 on the north and south edges
+       and its supply on M9
+   * - ``NAME_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the routed level at SS 0.63 V 100 C, TT 0.70 V 25 C
+       and FF 0.77 V 0 C, each written in a session with that corner alone,
+       from its extracted parasitics and a constraint file without a driving
+       cell on the clock; the top's models carry the core clock only
+   * - ``NAME_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of each corner; the kit has one set of extraction rules,
+       so the three files are equal but for their date
+   * - ``NAME_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+     - the constraints of each mode, with the port budgets' reference pin
+       written out as found on the final layout at SS
+   * - ``NAME.v``, ``NAME.gds``
+     - final netlist and layout
 
-The stripe's views are those of run ``stripe_eco_1`` and are built by ``make
-stripe-views``. The ASAP7 cells have views at the three corners, and the
+``make views-check`` holds each level's views against its final database:
+the abstract and the netlist against fresh ones, the GDS by its checksum and
+outline, the SPEF against a fresh extraction, every Liberty arc within 0.5 ps
+of the layout's own timing at that corner, and each mode's SDC by the slack
+of every port. The ASAP7 cells have views at the three corners, and the
 fakeram macros at TT only. The timing runs therefore use the typical fakeram
 view at every corner, with a derate of 10% on the macros instead of the 5% on
 cells and wires.

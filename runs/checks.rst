@@ -59,6 +59,26 @@ damaged input, to show that they fail.
        at a stripe's clock input)
      - the stripe's root buffer replaced by HB1xp67: 114.1 ps at TT, 3 pins
        over, fails
+   * - scan shift of the top (``make top-scan-check``)
+     - final netlist of ``top_route_5`` with the stripe's of ``stripe_eco_1``,
+       52 chains of 314 to 436 flops, 500 random bits a chain in Icarus
+     - 0 wrong bits, 3 min 40 s
+     - the last scan output of ``u_stripe2`` left open (``make
+       top-scan-check-damaged``): 65 wrong bits, all on chain 35, fails
+   * - BIST run time (``make bist-demo``)
+     - RTL, and the final netlists of ``top_route_5`` and ``stripe_eco_1`` in
+       Verilator, one read bit stuck in kernel macro 3 of stripe 2 and then
+       in level macro 7 of stripe 0
+     - 20,523 cycles, the faulted macro's flag alone, passes
+     - the flag expected in stripe 1, and a limit of 20,000 cycles (``make
+       bist-demo-damaged``): both fail
+   * - hand-off views (``make views-check``)
+     - views of ``top_route_5`` and of ``stripe_eco_1``, rewritten from one
+       corner a session
+     - 22 items a level pass, Liberty arcs within 0.0003 ps of the layout
+     - a moved pin, a removed register, another GDS, a cut SPEF, a fast
+       view with the slow arcs, a view with a driving cell on the clock, a
+       changed port budget (``make views-check-damaged``): each fails
 
 The four-state check runs on the gate-level netlists, not on the RTL. On the
 RTL a removed reset of the credit counters still passed, because an if

@@ -219,6 +219,15 @@ stripes.
      - 0 (global route)
      - 0 (router)
      - 1,082
+   * - top_route_9
+     - see record
+     - GDS, timing sign-off
+     - +27.6
+     - 0
+     - +1.6
+     - 0 (global route)
+     - 0 (router)
+     - 1,082
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the

@@ -27,3 +27,7 @@ set_input_delay {*}$outside -min -12 [get_ports {lk_valid lk_data[*]}]
 # routed top of run top_route_7 missed hold by 2.5 ps at the fast corner on tst_si[50]. The flow
 # repairs the scan inputs' hold 10 ps beyond their budget.
 set_input_delay {*}$outside -min -10 [get_ports tst_si[*]]
+
+# The fs_stall register stands at its pin, and its path is the top's tightest at the slow corner. The
+# flow repairs its hold against the port's own budget, without the flow's margin.
+set_input_delay {*}$outside -min 10 [get_ports fs_stall]
