@@ -7,10 +7,11 @@ around it needs to place, supply, clock, time and test it. The ports, packets
 and registers are specified in the interface document, and the function,
 floorplan and clocking in the specification.
 
-Each figure names the run that made it. The stripe's figures come from run
-``stripe_eco_1``, the stripe's signed-off database and hand-off views, and the
-top's from run ``top_route_5``, the latest routed top. Figures that rest on the
-fakeram macros' typical-only views are estimates, as the last section states.
+Each figure names the run that made it. Most come from run ``signoff_1``, the
+clean ``make signoff`` at commit e2c5fe8, whose stripe is the same database as
+run ``stripe_eco_1`` and whose top is the same as run ``top_route_8``.
+Figures that rest on the fakeram macros' typical-only views are estimates, as
+the last section states.
 
 Outline and pins
 ----------------
@@ -25,9 +26,7 @@ Every signal pin is on M5, on the north or the south edge. There are 208
 pins on the north edge, 1.296 um apart from x = 15.756 um to 284.028 um, and 65
 on the south edge, 4.128 um apart from x = 17.772 um to 281.964 um. Positions
 are measured from the south-west corner. The order below is the one that the
-floorplan script writes at this commit. Run ``top_route_5`` had the same
-pitches and the same south edge, but the clocks and ``tst_mode`` at the west
-end of the test access ports, x = 80.556 to 83.148 um.
+floorplan script writes, and that of run ``signoff_1``.
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +87,14 @@ outline, for each rail, because the block draws about 2.2 W/mm2 (288.6 mW in
      - source
    * - M7 straps, each rail
      - 0.544 um wide, 5.148 um apart, vertical, over the stripes' M6 pins
-     - database of run ``top_route_5``
+     - database of run ``signoff_1``
    * - M8 straps, each rail
      - 1.6 um wide, 5.4 um apart, horizontal, a VDD and a VSS strap over
        each pair of the stripes' M6 pins
-     - database of run ``top_route_5``
+     - database of run ``signoff_1``
    * - M9 straps, each rail
      - 2.0 um wide, 10 um apart, vertical, VSS 5 um from VDD
-     - database of run ``top_route_5``
+     - database of run ``signoff_1``
    * - modelled bumps
      - 88 on VDD and 70 on VSS, a 16 um pad over one M9 strap every 40 um in
        both directions on each rail, the VSS grid offset by half a pitch
@@ -104,12 +103,11 @@ outline, for each rail, because the block draws about 2.2 W/mm2 (288.6 mW in
      - 0.20% (limit 0.4%)
      - sign-off of ``stripe_eco_1``, estimate
    * - static drop, top
-     - 1.29% on VDD and 1.16% on VSS of 0.70 V (limit 1.6%)
-     - ``make top-ir`` on ``top_route_5``, estimate
+     - 1.30% on VDD and 1.16% on VSS of 0.70 V (limit 1.6%)
+     - sign-off of ``signoff_1``, estimate
    * - power for the drop analysis
-     - 288.6 mW in all, 71.2 mW a stripe
-     - ``make top-ir`` on ``top_route_5`` and sign-off of ``stripe_eco_1``,
-       estimates
+     - 288.8 mW in all, 71.2 mW a stripe
+     - sign-off of ``signoff_1``, estimates
 
 For the drop analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64
 3 mW, the figures of the requirements.
@@ -256,10 +254,10 @@ inverted.
      - source
    * - stripe chains
      - 435 and 436 flops
-     - ``stripe_eco_1``
+     - ``signoff_1``
    * - spine chains
      - 314 flops each
-     - ``top_route_5``
+     - ``signoff_1``
    * - one load or unload at 100 MHz
      - 436 cycles, 4.36 us
      -
@@ -373,7 +371,7 @@ estimates:
 
 - every setup and hold slack of a path into or out of a macro, at both levels
   and in flat timing, and so the memory-path slack (78.1 ps out of a level
-  macro and 145.8 ps into a kernel macro at SS, ``top_route_5``);
+  macro and 145.8 ps into a kernel macro at SS, ``signoff_1``);
 - the clock arrival at the macros' clock pins and the share of the insertion
   delay that their pin load adds;
 - the power and the static drop figures above.

@@ -498,19 +498,20 @@ instances of the final netlists, macros and stripes excluded.
    * - spine
      - 12,000
      - 6,100
-     - 8,014
-     - +31% (run ``top_route_5``)
+     - 7,537
+     - +24% (run ``signoff_1``)
    * - in all
      - 108,000
      - 154,000
-     - 167,394
-     - +8.6%, and +55% against the requirements
+     - 166,917
+     - +8.4%, and +55% against the requirements
 
 The stripe's final netlist has 6,011 buffers against 2,855 after synthesis,
 3,885 of them inserted by hold repair and 648 in the clock tree. Its 5,223
 flops are those of synthesis, and its other cells grow only from 28,531 to
-28,611. The top's own netlist has 2,427 buffers against 551, 938 of them
-inserted by hold repair and 201 in the clock tree.
+28,611. The top's own netlist has 1,928 buffers against 551 after
+synthesis, 196 of them inserted by hold repair and 348 in the clock tree,
+149 of which delay the spine's nearer clock taps (run ``signoff_1``).
 
 Floorplan
 ---------
@@ -633,7 +634,7 @@ them. The core is inset 1.08 um from the die edge.
      - 299.808 x 433.620 um, 130,003 um2
      -
    * - spine trunk, between the western and eastern stripes
-     - 12.042 um, x = 143.856 to 155.898
+     - 11.988 um, x = 143.856 to 155.844
      - 12 um at most
    * - channel between the northern and southern stripes
      - 5.94 um, y = 213.840 to 219.780
@@ -651,12 +652,13 @@ them. The core is inset 1.08 um from the die edge.
      - 13,215 um2
      -
    * - spine's standard-cell area and utilization
-     - 1,119 um2, 8.5%
-     - run ``top_route_5``
+     - 1,082 um2, 8.2%
+     - run ``signoff_1``
 
-The trunk misses its limit by 0.042 um. The script rounds the trunk's west
-edge down and its east edge up to the 0.054 um site grid, so the trunk takes
-223 sites, 12.042 um, where 222 sites, 11.988 um, would meet the limit.
+The floorplan script rounds both of the trunk's edges down to the 0.054 um
+site grid, so the trunk takes 222 sites. The rows of the channel between the
+northern and southern stripes are cut back to the trunk, so that no cell
+stands in the channel outside it.
 
 Port budgets
 ------------
@@ -683,30 +685,33 @@ register in the head.
    * - ports
      - external
      - inside the block
-     - worst setup slack, ``top_route_5`` sign-off
+     - worst setup slack at SS, ``signoff_1`` sign-off
    * - ``lk_*`` in and out
      - 450 ps
      - 520 ps
-     - met
+     - +88.2 ps
    * - ``st_*`` in and out
      - 400 ps
      - 570 ps
-     - -2.8 ps at ``st_line``
+     - +123.4 ps
    * - ``fs_valid``, ``fs_data*`` out
      - 650 ps
      - 320 ps
-     - met
+     - +162.0 ps
    * - ``fs_stall`` in
      - 650 ps
      - 320 ps
-     - -3.4 ps
+     - +26.2 ps
    * - ``tst_si``, ``tst_so`` in shift
      - 500 ps
      - 9,470 ps
-     - met
+     - +8,834 ps
 
-The two misses come from hold buffers that the flow's repair placed on the
-inputs, as the run record states.
+``fs_stall`` is the top's tightest port. Four hold buffers on it, of about
+27 ps each at SS, keep its hold at FF at +24.1 ps, and flat timing, which
+counts the port budgets from a reference 72 ps later, reads -4.4 ps there.
+From commit c936ca8 the flow repairs that hold against the port's own budget
+(run ``top_route_9``: +55.9 ps of setup at SS and +12.0 ps of hold at FF).
 
 Power and routing
 -----------------
@@ -724,7 +729,7 @@ a VDD strap lie either side of the middle of each stripe's M6 supply pins, M8
 straps 1.6 um wide stand 5.4 um apart over the same pin pairs, and M9 straps
 2.0 um wide 10 um apart carry the bumps. At 1.94% of drop with the M7 and M8
 straps of the first top runs, the top was over its 1.6% share, and with this
-grid it drops 1.29% on VDD and 1.16% on VSS (run ``top_route_5``). For IR
+grid it drops 1.30% on VDD and 1.16% on VSS (run ``signoff_1``). For IR
 analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64 3 mW. The 2% drop
 is shared as 0.4% inside a stripe and 1.6% at the top, and the top is fed at
 modelled bump positions on M9 no more than 40 um apart.

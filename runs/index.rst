@@ -220,13 +220,31 @@ stripes.
      - 0 (router)
      - 1,082
    * - top_route_9
-     - see record
+     - c936ca8
      - GDS, timing sign-off
      - +27.6
      - 0
      - +1.6
      - 0 (global route)
      - 0 (router)
+     - 1,082
+   * - signoff_1 (stripe)
+     - e2c5fe8
+     - GDS, sign-off PASS
+     - +74.6
+     - 0
+     - +8.1
+     - 0 (global route)
+     - 0
+     - 5,474
+   * - signoff_1 (top)
+     - e2c5fe8
+     - GDS, sign-off PASS
+     - +26.2
+     - 0
+     - +1.8
+     - 0 (global route)
+     - 0
      - 1,082
 
 Hold is shown before the clock tree and before hold repair, so its negative
@@ -236,7 +254,8 @@ corner. ``stripe_route_1`` reads extracted parasitics, and its DRC count is
 the router's. From ``stripe_route_2`` on, a stripe run with sign-off gives
 sign-off's slack and the deck's DRC. The top's runs give the flow's final
 report, with the stripes as their timing views, except ``top_route_5`` to
-``top_route_8``, which give sign-off's. Runs marked as trials were
+``top_route_9`` and ``signoff_1``, which give sign-off's. ``signoff_1`` is the
+clean ``make signoff`` of both levels. Runs marked as trials were
 made with flow settings that changed again before they were committed, and
 their records give the settings.
 
@@ -245,4 +264,4 @@ the record of the project's own checks is titled Own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
 same database) and ``stripe_routed.png`` (the routed stripe of
-``stripe_eco_1``), and ``top_routed.png`` (the routed top).
+``stripe_eco_1``), and ``top_routed.png`` (the routed top of ``signoff_1``).
