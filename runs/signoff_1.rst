@@ -75,6 +75,9 @@ Results
      - 12 views a level and their list
      - made
 
+``signoff run --release`` at each level in the same build, after the run,
+gave SIGNOFF PASS with 28 checks at the stripe and 29 at the top.
+
 The flat-timing miss and the change that answers it are in the records of runs
 ``top_route_8`` and ``top_route_9``, and in ``signoff/pending``.
 
