@@ -9,7 +9,6 @@ estimate_parasitics -placement
 # The stripes' scan outputs run to the north edge, and repair put the first buffer of the longest
 # of them 150 um from the stripe, where its slew read 348 ps after extraction against 320. Each
 # gets a buffer beside its pin, which repair then sizes.
-set block [ord::get_db_block]
 set output_index 0
 foreach stripe [get_cells -filter "ref_name == lsf_stripe" *] {
   foreach pin [get_pins -of_objects $stripe -filter "direction == output && lib_pin_name =~ scan_out*"] {
@@ -33,6 +32,14 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+
+proc insert_delay_ahead {cell buffer_name net_name} {
+  lassign [[[ord::get_db_block] findInst $cell] getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $cell/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer_name -net_name $net_name
+}
+
 set tap_pins [dict create]
 dict for {tap names} $::tap_registers {
   dict set tap_pins $tap [get_pins $names]
@@ -43,10 +50,7 @@ for {set round 0} {$round < 24} {incr round} {
   set changed 0
   dict for {tap pins} $tap_pins {
     if {$latest - [mean_arrival $pins] <= 12.0} continue
-    lassign [[$block findInst $tap] getLocation] tap_x tap_y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $tap/A] \
-      -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
-      -buffer_name clkbuf_tap_delay -net_name clknet_tap_delay
+    insert_delay_ahead $tap clkbuf_tap_delay clknet_tap_delay
     incr changed
   }
   if {$changed == 0} break
@@ -75,14 +79,11 @@ proc balance {spine_port_clocks stripe_clocks} {
 }
 set start [balance $spine_port_clocks $stripe_clocks]
 set root [expr {$start < 0 ? "clkbuf_spine_root" : "clkbuf_stripe_root"}]
-lassign [[$block findInst $root] getLocation] root_x root_y
 set offset $start
 set step_delay 0.0
 set step 0
 while {$step < 16 && abs($offset) > $step_delay / 2 && ($step == 0 || $offset * $start > 0)} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $root/A] \
-    -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
-    -buffer_name clkbuf_balance_$step -net_name clknet_balance_$step
+  insert_delay_ahead $root clkbuf_balance_$step clknet_balance_$step
   estimate_parasitics -placement
   set next [balance $spine_port_clocks $stripe_clocks]
   set step_delay [expr {abs($next - $offset)}]

@@ -57,9 +57,8 @@ set nodes(north) [expr {int(ceil(($north_head_y - $head_root_y) / double($node_s
 set nodes(south) [expr {int(ceil(($head_root_y - $south_head_y) / double($node_spacing)))}]
 set node_step(north) [expr {($north_head_y - $head_root_y) / double($nodes(north))}]
 set node_step(south) [expr {($head_root_y - $south_head_y) / double($nodes(south))}]
-proc node_y {side index} {
-  upvar head_root_y root node_step step
-  return [expr {int($side eq "north" ? $root + $index * $step(north) : $root - $index * $step(south))}]
+proc node_y {root step side index} {
+  return [expr {int($side eq "north" ? $root + $index * $step : $root - $index * $step)}]
 }
 
 # registers by tap
@@ -87,7 +86,7 @@ foreach name [lsort [array names tap_loads]] {
     set y [expr {$side eq "north" ? $north_head_y : $south_head_y}]
   } elseif {[regexp {^trunk_(north|south)_(\d+)$} $name all side index]} {
     set x $trunk_x
-    set y [node_y $side $index]
+    set y [node_y $head_root_y $node_step($side) $side $index]
   } else {
     set x $trunk_x
     set y $head_root_y
@@ -116,7 +115,7 @@ foreach side {north south} head_y [list $north_head_y $south_head_y] {
   for {set index [expr {$nodes($side) - 1}]} {$index >= 1} {incr index -1} {
     set loads [concat [get_pins clkbuf_spine_${side}_[expr {$index + 1}]/A] \
       [get_pins -quiet clkbuf_tap_trunk_${side}_$index/A]]
-    named_buffer $clock_cell $loads [at $trunk_x [node_y $side $index]] clkbuf_spine_${side}_$index
+    named_buffer $clock_cell $loads [at $trunk_x [node_y $head_root_y $node_step($side) $side $index]] clkbuf_spine_${side}_$index
   }
 }
 
