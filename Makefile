@@ -30,7 +30,7 @@ endef
 STRIPE := $(LSF_BUILD)/lsf_stripe
 TOP := $(LSF_BUILD)/larch_lsf
 
-.PHONY: test stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-cts stripe-route stripe-eco stripe-gds stripe-views stripe-early-views stripe-check top-synth top-floorplan top-place top-cts top-route top-gds flow-ci clean-flow
+.PHONY: test pictures stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-cts stripe-route stripe-eco stripe-gds stripe-views stripe-early-views stripe-check top-synth top-floorplan top-place top-cts top-route top-gds flow-ci clean-flow
 
 stripe-synth:
 	$(call orfs,lsf_stripe,synth)
@@ -117,6 +117,15 @@ top-route: top-cts
 
 top-gds: top-route
 	$(call orfs,larch_lsf,finish)
+
+# pictures of the routed levels for the run records; LAYOUT_HEATMAPS=1 adds density and congestion
+LAYOUT_HEATMAPS ?= 0
+layout_picture = LAYOUT_ODB=$(1) LAYOUT_PNG=$(2) LAYOUT_HEATMAPS=$(LAYOUT_HEATMAPS) \
+	xvfb-run -a openroad -gui -no_splash $(LSF_ROOT)/scripts/layout_image.tcl
+
+pictures:
+	$(call layout_picture,$(STRIPE)/results/6_final.odb,runs/stripe_routed.png)
+	$(call layout_picture,$(TOP)/results/6_final.odb,runs/top_routed.png)
 
 # the test command: the model's unit tests, then the bench on the RTL through sign-off at both levels
 test:

@@ -7,9 +7,9 @@ around it needs to place, supply, clock, time and test it. The ports, packets
 and registers are specified in the interface document, and the function,
 floorplan and clocking in the specification.
 
-Each figure names the run that made it. Most come from run ``signoff_1``, the
-clean ``make signoff`` at commit e2c5fe8, whose stripe is the same database as
-run ``stripe_eco_1`` and whose top is the same as run ``top_route_8``.
+Each figure names the run that made it. Most come from run ``signoff_2``, the
+clean ``make signoff`` at commit d7ca629, whose stripe has the netlist of run
+``stripe_eco_1`` and whose top has that of run ``top_route_9``.
 Figures that rest on the fakeram macros' typical-only views are estimates, as
 the last section states.
 
@@ -26,7 +26,7 @@ Every signal pin is on M5, on the north or the south edge. There are 208
 pins on the north edge, 1.296 um apart from x = 15.756 um to 284.028 um, and 65
 on the south edge, 4.128 um apart from x = 17.772 um to 281.964 um. Positions
 are measured from the south-west corner. The order below is the one that the
-floorplan script writes, and that of run ``signoff_1``.
+floorplan script writes, and that of run ``signoff_2``.
 
 .. list-table::
    :header-rows: 1
@@ -87,14 +87,14 @@ outline, for each rail, because the block draws about 2.2 W/mm2 (288.6 mW in
      - source
    * - M7 straps, each rail
      - 0.544 um wide, 5.148 um apart, vertical, over the stripes' M6 pins
-     - database of run ``signoff_1``
+     - database of run ``signoff_2``
    * - M8 straps, each rail
      - 1.6 um wide, 5.4 um apart, horizontal, a VDD and a VSS strap over
        each pair of the stripes' M6 pins
-     - database of run ``signoff_1``
+     - database of run ``signoff_2``
    * - M9 straps, each rail
      - 2.0 um wide, 10 um apart, vertical, VSS 5 um from VDD
-     - database of run ``signoff_1``
+     - database of run ``signoff_2``
    * - modelled bumps
      - 88 on VDD and 70 on VSS, a 16 um pad over one M9 strap every 40 um in
        both directions on each rail, the VSS grid offset by half a pitch
@@ -104,10 +104,10 @@ outline, for each rail, because the block draws about 2.2 W/mm2 (288.6 mW in
      - sign-off of ``stripe_eco_1``, estimate
    * - static drop, top
      - 1.30% on VDD and 1.16% on VSS of 0.70 V (limit 1.6%)
-     - sign-off of ``signoff_1``, estimate
+     - sign-off of ``signoff_2``, estimate
    * - power for the drop analysis
      - 288.8 mW in all, 71.2 mW a stripe
-     - sign-off of ``signoff_1``, estimates
+     - sign-off of ``signoff_2``, estimates
 
 For the drop analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64
 3 mW, the figures of the requirements.
@@ -139,22 +139,22 @@ block's ``clk`` pin.
      - FF
      - source
    * - the top's port registers, mean
-     - 627.9
-     - 466.1
-     - 372.3
-     - sign-off of ``top_route_8``
+     - 627.7
+     - 466.0
+     - 372.1
+     - sign-off of ``signoff_2``
    * - every register of both levels, mean
      - 700.0
      - 522.6
-     - 420.5
-     - ``make clock-report``, ``top_route_8``
+     - 420.4
+     - ``make clock-report``, ``signoff_2``
    * - every register of both levels, earliest to latest
-     - 637.9 to 775.3
-     - 474.9 to 578.2
-     - 380.6 to 467.9
-     - ``make clock-report``, ``top_route_8``
+     - 638.3 to 775.3
+     - 475.3 to 578.2
+     - 381.0 to 467.9
+     - ``make clock-report``, ``signoff_2``
 
-The top's port registers lie within 29.4 ps of their mean at SS, against the
+The top's port registers lie within 28.8 ps of their mean at SS, against the
 limit of 50 ps. The specification's section on clock trees describes the
 distribution that gives these figures.
 
@@ -254,10 +254,10 @@ inverted.
      - source
    * - stripe chains
      - 435 and 436 flops
-     - ``signoff_1``
+     - ``signoff_2``
    * - spine chains
      - 314 flops each
-     - ``signoff_1``
+     - ``signoff_2``
    * - one load or unload at 100 MHz
      - 436 cycles, 4.36 us
      -
@@ -371,7 +371,7 @@ estimates:
 
 - every setup and hold slack of a path into or out of a macro, at both levels
   and in flat timing, and so the memory-path slack (78.1 ps out of a level
-  macro and 145.8 ps into a kernel macro at SS, ``signoff_1``);
+  macro and 145.8 ps into a kernel macro at SS, ``signoff_2``);
 - the clock arrival at the macros' clock pins and the share of the insertion
   delay that their pin load adds;
 - the power and the static drop figures above.

@@ -406,7 +406,7 @@ the two roots then bring the mean arrival of the spine's port registers
 within half a buffer of the stripes' port registers. Both offsets are
 printed by the clock tree stage.
 
-.. list-table:: Top clock tree, func mode, run ``top_route_8``
+.. list-table:: Top clock tree, func mode, run ``signoff_2``
    :header-rows: 1
 
    * - figure
@@ -414,19 +414,19 @@ printed by the clock tree stage.
      - FF
    * - insertion delay from ``clk``, every register of both levels (ps)
      - 638 to 775, mean 700
-     - 381 to 468, mean 421
+     - 381 to 468, mean 420
    * - spine's port registers exchanging with the stripes, mean (ps)
      - 683.1
-     - 397.4
+     - 397.5
    * - stripes' port registers, mean (ps)
      - 682.7
      - 412.3
    * - top's port register skew about the mean (ps)
-     - 29.4
-     - 14.4
+     - 28.8
+     - 13.9
    * - worst clock slew of the top's own pins (ps)
-     - 32.8
-     - 22.4
+     - 32.9
+     - 22.5
 
 Every pin of both trees must stay within
 60 ps of slew at every corner, the port registers of each level within 50 ps
@@ -498,20 +498,20 @@ instances of the final netlists, macros and stripes excluded.
    * - spine
      - 12,000
      - 6,100
-     - 7,537
-     - +24% (run ``signoff_1``)
+     - 7,536
+     - +24% (run ``signoff_2``)
    * - in all
      - 108,000
      - 154,000
-     - 166,917
+     - 166,916
      - +8.4%, and +55% against the requirements
 
 The stripe's final netlist has 6,011 buffers against 2,855 after synthesis,
 3,885 of them inserted by hold repair and 648 in the clock tree. Its 5,223
 flops are those of synthesis, and its other cells grow only from 28,531 to
-28,611. The top's own netlist has 1,928 buffers against 551 after
-synthesis, 196 of them inserted by hold repair and 348 in the clock tree,
-149 of which delay the spine's nearer clock taps (run ``signoff_1``).
+28,611. The top's own netlist has 1,927 buffers against 551 after
+synthesis, 195 of them inserted by hold repair and 348 in the clock tree,
+149 of which delay the spine's nearer clock taps (run ``signoff_2``).
 
 Floorplan
 ---------
@@ -653,7 +653,7 @@ them. The core is inset 1.08 um from the die edge.
      -
    * - spine's standard-cell area and utilization
      - 1,082 um2, 8.2%
-     - run ``signoff_1``
+     - run ``signoff_2``
 
 The floorplan script rounds both of the trunk's edges down to the 0.054 um
 site grid, so the trunk takes 222 sites. The rows of the channel between the
@@ -685,33 +685,37 @@ register in the head.
    * - ports
      - external
      - inside the block
-     - worst setup slack at SS, ``signoff_1`` sign-off
+     - worst setup slack at SS, run ``signoff_2``
    * - ``lk_*`` in and out
      - 450 ps
      - 520 ps
-     - +88.2 ps
+     - +87.3 ps
    * - ``st_*`` in and out
      - 400 ps
      - 570 ps
-     - +123.4 ps
+     - +123.9 ps
    * - ``fs_valid``, ``fs_data*`` out
      - 650 ps
      - 320 ps
-     - +162.0 ps
+     - +160.8 ps
    * - ``fs_stall`` in
      - 650 ps
      - 320 ps
-     - +26.2 ps
+     - +56.0 ps
    * - ``tst_si``, ``tst_so`` in shift
      - 500 ps
      - 9,470 ps
-     - +8,834 ps
+     - +8,858 ps
 
-``fs_stall`` is the top's tightest port. Four hold buffers on it, of about
-27 ps each at SS, keep its hold at FF at +24.1 ps, and flat timing, which
-counts the port budgets from a reference 72 ps later, reads -4.4 ps there.
-From commit c936ca8 the flow repairs that hold against the port's own budget
-(run ``top_route_9``: +55.9 ps of setup at SS and +12.0 ps of hold at FF).
+The slacks are those of an OpenSTA session on the run's final netlist with
+sign-off's SS parasitics and the func or shift constraints, whose worst path
+equals sign-off's +27.6 ps. ``fs_stall`` is the top's tightest port. The flow
+repairs its hold against the port's own budget of 0 ps, without the flow's
+hold margin, because flat timing counts the port budgets from the mean clock
+arrival of every register of both levels, 72 ps later at SS than the top's
+own registers. With four hold buffers from that margin, flat timing read
+-4.4 ps on the port (run ``signoff_1``). Its hold at FF is +12.0 ps in
+sign-off.
 
 Power and routing
 -----------------
@@ -729,7 +733,7 @@ a VDD strap lie either side of the middle of each stripe's M6 supply pins, M8
 straps 1.6 um wide stand 5.4 um apart over the same pin pairs, and M9 straps
 2.0 um wide 10 um apart carry the bumps. At 1.94% of drop with the M7 and M8
 straps of the first top runs, the top was over its 1.6% share, and with this
-grid it drops 1.30% on VDD and 1.16% on VSS (run ``signoff_1``). For IR
+grid it drops 1.30% on VDD and 1.16% on VSS (run ``signoff_2``). For IR
 analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64 3 mW. The 2% drop
 is shared as 0.4% inside a stripe and 1.6% at the top, and the top is fed at
 modelled bump positions on M9 no more than 40 um apart.

@@ -92,7 +92,7 @@ The stripe's whole sign-off run of record ``stripe_eco_1``, on the RTL of
 commit 28700db, gives 100% of lines (572) and of branches (233) at the stripe
 level, and runs the bench on the stripe's gate-level netlist.
 
-The clean ``make signoff`` run ``signoff_1`` (commit e2c5fe8), with the bench
+The clean ``make signoff`` run ``signoff_2`` (commit d7ca629), with the bench
 of this document, gives 100% of lines and branches at the stripe level and
 99.8% of lines (873 of 875) and 99.5% of branches (369 of 371) at the top
 level, where the two lines left are the BIST controller's default case. It

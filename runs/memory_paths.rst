@@ -6,7 +6,7 @@ the 32 macros keeps 40 ps of setup slack at SS with BIST in place. ``make
 memory-paths`` times both levels flat in func mode at the slow corner, with
 the top's and the four stripes' extracted parasitics, and reports the worst
 path into and out of every macro. The figures below come from the clean
-``make signoff`` run ``signoff_1`` (commit e2c5fe8), in
+``make signoff`` run ``signoff_2`` (commit d7ca629), in
 ``build/checks/memory_paths/top``. The fakeram views are typical only and
 carry a 10% derate, so these figures are estimates.
 

@@ -1,7 +1,3 @@
-# Writes PNG pictures of a database for the run records: the whole layout, and
-# the placement density and estimated routing congestion where asked.
-# Called as: openroad -gui with LAYOUT_ODB, LAYOUT_PNG and optionally LAYOUT_HEATMAPS=1.
-
 read_db $::env(LAYOUT_ODB)
 
 gui::fit
