@@ -114,10 +114,11 @@ runs them after the command at both levels:
    * - check
      - what it holds
    * - scan shift
-     - a pattern shifted through the 12 chains of the stripe's final database,
-       and through all 52 chains of the top's final netlist with the stripe's
-       final netlist, arrives bit for bit after as many cycles as the flow's
-       chain reports give
+     - every chain passes the flops and stripe chains that the flow's chain
+       reports give, and a pattern shifted through the 12 chains of the
+       stripe's final database, and through all 52 chains of the top's final
+       netlist with the stripe's final netlist, arrives bit for bit after as
+       many cycles as those reports give
    * - BIST run time
      - a BIST run on the RTL and on the final netlists of both levels, with one
        read bit stuck in one macro, ends within 40,000 cycles and reads back as
@@ -164,8 +165,21 @@ scan ports of another width than the number of reported chains each fail the
 check. ``make top-scan-check-damaged`` leaves the last scan output of
 ``u_stripe2`` open and passes only when the check reports wrong bits.
 
-The four stripes have chains of equal length, so the shift cannot tell whether
-a stripe's chains are joined to the wrong group of 12 bits. It runs without
+Before the shift, the script traces every chain in the netlist from its
+``tst_si`` bit through buffers, the spine's scan flops (SI to QN) and the
+stripes' ``scan_in`` and ``scan_out`` pins to its ``tst_so`` bit. Chain 12s+k
+must pass chain k of ``u_stripe<s>`` and nothing else, and each spine chain,
+like each chain of the stripe at its own level, must pass the reported number
+of flops from the reported first flop to the reported last. A net that reaches
+no scan input or more than one, an open output, a loop, a scan flop off the
+reported chains and a netlist line that does not parse each fail the check.
+The four stripes have chains of equal length, so the shift alone cannot tell
+whether a stripe's chains are joined to another stripe's group of 12 bits,
+and the trace does. ``make top-scan-check-swapped`` exchanges both scan
+groups of ``u_stripe1`` and ``u_stripe2``, which the shift passes with no
+wrong bit, and passes only when the trace fails. The reports name only the
+first and last flop of a chain, so neither the trace nor the shift sees flops
+reordered within a chain. The shift runs without
 delays and so shows the connections and lengths of the chains, not their hold
 timing in shift mode, which flat timing covers.
 

@@ -5,7 +5,7 @@ STRIPE_SCAN_ODB ?= build/flow/lsf_stripe/results/6_final.odb
 STRIPE_SCAN_CHAINS ?= build/flow/lsf_stripe/reports/scan_chains.txt
 SCAN_MODELS := --model tb/lsf_tb_pkg.sv --model tb/models/fakeram_array.sv --model tb/models/fakeram_256x128.sv --model tb/models/fakeram_256x64.sv
 
-.PHONY: scan-check stripe-scan-check top-scan-check top-scan-check-damaged
+.PHONY: scan-check stripe-scan-check top-scan-check top-scan-check-damaged top-scan-check-swapped
 
 # both levels; a failure of one does not stop the other
 scan-check:
@@ -28,15 +28,15 @@ TOP_SCAN_NETLIST ?= build/flow/larch_lsf/results/6_final.v
 TOP_SCAN_STRIPE_NETLIST ?= build/flow/lsf_stripe/views/lsf_stripe.v
 TOP_SCAN_CHAINS ?= build/flow/larch_lsf/reports/scan_chains.txt
 
-# Stripe s carries the top's scan ports 12s to 12s+11, as the interface document gives them;
-# the spine's report numbers its own four chains.
-STRIPE_SCAN_FIRST := 0 12 24 36
+# Stripe s carries the top's scan ports 12s to 12s+11 through u_stripe<s>, as the interface document
+# gives them; the spine's report numbers its own four chains.
+STRIPE_SCAN_FIRST := u_stripe0=0 u_stripe1=12 u_stripe2=24 u_stripe3=36
 
 # top_scan_shift NETLIST WORK: the top in shift mode with the four stripes' netlists
 define top_scan_shift
 	$(PYTHON) scripts/scan_shift.py --netlist $(1) --netlist $(TOP_SCAN_STRIPE_NETLIST) --top larch_lsf \
 		--chains-report $(TOP_SCAN_CHAINS) \
-		$(foreach first,$(STRIPE_SCAN_FIRST),--block-chains $(STRIPE_SCAN_CHAINS) $(first)) \
+		$(foreach stripe,$(STRIPE_SCAN_FIRST),--block-chains $(STRIPE_SCAN_CHAINS) $(subst =, ,$(stripe))) \
 		--clock scan_clk --hold "clk=1'b0" --hold "tst_mode=1'b1" \
 		--enable tst_scan_en --scan-in tst_si --scan-out tst_so $(SCAN_MODELS) --work $(2)
 endef
@@ -57,6 +57,19 @@ top-scan-check-damaged:
 		> $(TOP_SCAN_WORK)_damaged/scan_shift.log 2>&1
 	cat $(TOP_SCAN_WORK)_damaged/scan_shift.log
 	grep -q "^SCAN SHIFT FAIL" $(TOP_SCAN_WORK)_damaged/scan_shift.log
+
+# The top's netlist with the scan inputs and outputs of u_stripe1 and u_stripe2 exchanged, so that
+# chains 12 to 23 pass u_stripe2 and chains 24 to 35 pass u_stripe1. The shift passes, because the
+# stripes' chains have equal lengths, and the target passes only when the trace fails.
+top-scan-check-swapped:
+	mkdir -p $(TOP_SCAN_WORK)_swapped
+	perl -0777 -ne '$$swapped = s/(lsf_stripe u_stripe1 [^;]*?\.scan_in\()(\{[^}]*\})([^;]*?\.scan_out\()(\{[^}]*\})(.*?lsf_stripe u_stripe2 [^;]*?\.scan_in\()(\{[^}]*\})([^;]*?\.scan_out\()(\{[^}]*\})/$$1$$6$$3$$8$$5$$2$$7$$4/s; \
+		print; exit !$$swapped' $(TOP_SCAN_NETLIST) > $(TOP_SCAN_WORK)_swapped/larch_lsf_swapped.v
+	! $(call top_scan_shift,$(TOP_SCAN_WORK)_swapped/larch_lsf_swapped.v,$(TOP_SCAN_WORK)_swapped) \
+		> $(TOP_SCAN_WORK)_swapped/scan_shift.log 2>&1
+	cat $(TOP_SCAN_WORK)_swapped/scan_shift.log
+	grep -q "^SCAN TRACE FAIL" $(TOP_SCAN_WORK)_swapped/scan_shift.log
+	grep -q "^SCAN SHIFT PASS" $(TOP_SCAN_WORK)_swapped/scan_shift.log
 
 FOUR_STATE_WORK := build/checks/four_state
 FOUR_STATE_NETLISTS ?= build/flow/lsf_stripe/results/1_2_yosys.v build/flow/larch_lsf/results/1_2_yosys.v
