@@ -324,9 +324,10 @@ Views and corners
 -----------------
 
 ``make handoff`` collects both levels' views in ``build/handoff``, one folder
-a level, with a list of every file, its size and its SHA-256 sum. Each level
-has the same set of views, named after the level (``NAME`` below is
-``lsf_stripe`` or ``larch_lsf``).
+a level, with a list of every file, its size and its SHA-256 sum. Both levels
+have the views below, named after the level (``NAME`` below is
+``lsf_stripe`` or ``larch_lsf``), and the top also has timing models of scan
+shift.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +344,14 @@ has the same set of views, named after the level (``NAME`` below is
      - timing models of the routed level at SS 0.63 V 100 C, TT 0.70 V 25 C
        and FF 0.77 V 0 C, each written in a session with that corner alone,
        from its extracted parasitics and a constraint file without a driving
-       cell on the clock; the top's models carry the core clock only
+       cell on the clock; they carry the clock on ``clk``, which at the top
+       is the core clock
+   * - ``larch_lsf_shift_slow.lib``, ``_shift_typical.lib``,
+       ``_shift_fast.lib``
+     - the top's timing models of scan shift, written in the same way with
+       ``scan_clk`` as the clock, ``tst_mode`` held at 1 and ``clk`` at 0;
+       ``tst_scan_en`` is free, so they hold the shift arcs of ``tst_si`` and
+       ``tst_so`` and the capture arcs of the other ports
    * - ``NAME_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - parasitics of each corner; the kit has one set of extraction rules,
        so the three files are equal but for their date
@@ -361,6 +369,18 @@ of every port. The ASAP7 cells have views at the three corners, and the
 fakeram macros at TT only. The timing runs therefore use the typical fakeram
 view at every corner, with a derate of 10% on the macros instead of the 5% on
 cells and wires.
+
+The stripe has no mode pin, and the clock on its ``clk`` pin is named at the
+top, so its models serve the core clock and the scan clock alike. The top's
+shift models are its core-clock models moved by the scan clock's longer path
+to the clock mux, about 26 ps at SS and 20 ps at FF. In them, ``tst_si``
+needs -438 to -114 ps of setup and 174 to 477 ps of hold at SS, and
+``tst_so`` follows ``scan_clk`` by 778 to 1,130 ps at SS and 461 to 686 ps at
+FF without load (the databases of run ``signoff_2``). The timing-model writer gives the core-clock
+model's clock tree path as 584 ps at least and 403 ps at most at SS, the
+maximum ending at the stripes' ``clk`` pins without the stripes' own trees.
+The insertion delay to the registers is the one that the Clock trees section
+of the specification gives.
 
 Estimates
 ---------

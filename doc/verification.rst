@@ -124,8 +124,8 @@ runs them after the command at both levels:
        read bit stuck in one macro, ends within 40,000 cycles and reads back as
        a fail of that macro alone
    * - hand-off views
-     - each level's LEF, netlist, GDS, SPEF, Liberty and mode SDC agree with
-       its final layout and its timing at each corner
+     - each level's LEF, netlist, GDS, SPEF, Liberty models of each mode and
+       mode SDC agree with its final layout and its timing at each corner
    * - four-state
      - no control output of either level's netlist is unknown after reset
    * - flat timing
@@ -215,9 +215,12 @@ must give every port's slack and the worst setup and hold at SS exactly as
 the project's constraint files do. ``make views-check-damaged`` changes one
 view at a time (a moved pin, a removed register, another GDS, a cut SPEF, a
 fast view with the slow arcs, a view written with a driving cell on the
-clock, a changed port budget) and passes only when each fails. The top's
-Liberty covers the core clock only, since ``tst_mode`` is held at 0 when it
-is written, and Liberty hold is compared on input constraints only, since the
+clock, a shift model written with the func constraints, a changed port
+budget) and passes only when each fails. The top's scan shift models are
+compared in the same way with the layout timed on ``scan_clk``, and every
+model's clock pin must be the source of its session's clock. The check does
+not compare the shift models' constraint file with the shift mode's sign-off
+constraints. Liberty hold is compared on input constraints only, since the
 timing-model writer keeps no minimum clock-to-output delay.
 
 Mutants

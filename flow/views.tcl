@@ -9,20 +9,29 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(LSF_VIEW_RESULTS)/6_final.odb
 
+# The views of a mode other than func carry the mode in their name and read the SPEF that the func
+# session of the corner has written, so that the abstract and SPEF are written once.
+set timing func
+if {[info exists ::env(LSF_VIEW_TIMING)]} { set timing $::env(LSF_VIEW_TIMING) }
+set library $design
+if {$timing ne "func"} { set library ${design}_$timing }
+
 # the abstract is written before extraction, which drops the router's patches from the database
-if {$corner eq "typical"} {
+if {$timing eq "func" && $corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 
 # parasitics of the corner; the kit's extraction rules hold one corner, so the three files differ
 # only in their date line
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${design}_$corner.spef
+if {$timing eq "func"} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/${design}_$corner.spef
+}
 read_spef $views/${design}_$corner.spef
 
 # timing view
 source $::env(LSF_VIEW_SDC)
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format end
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_timing_model -library_name ${library}_$corner $views/${library}_$corner.lib

@@ -4,6 +4,13 @@ VIEWS_THREADS ?= $(NUM_CORES)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func bist shift
 
+# The timing views of each level by mode, each mode's from its own SDC. The top's func views hold
+# tst_mode at 0 and carry the core clock only, so the top has views of scan shift as well. The stripe
+# has no mode pin, and its views serve both clocks on its clk pin.
+VIEW_TIMINGS_lsf_stripe := func
+VIEW_TIMINGS_larch_lsf := func shift
+view_sdc = $(LSF_ROOT)/flow/$(1)/views$(if $(filter-out func,$(2)),_$(2)).sdc
+
 # the databases that the views are written from, and the views; point them at copies for development
 STRIPE_VIEW_RESULTS ?= $(STRIPE)/results
 TOP_VIEW_RESULTS ?= $(TOP)/results
@@ -19,10 +26,11 @@ view_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LSF_
 	run RUN_SCRIPT=$(LSF_ROOT)/$(2) RUN_LOG_NAME_STEM=$(6) \
 	LSF_VIEW_RESULTS=$(abspath $(3)) LSF_VIEWS=$(abspath $(4)) $(7)
 
-# every view of level $(1) from the database in $(2) into $(3): one session a corner, then one a mode
+# every view of level $(1) from the database in $(2) into $(3): one session a corner and timing mode,
+# the func mode first since it writes the SPEF that the others read, then one session a mode
 define write_views
 	rm -rf $(3)
-	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(1),flow/views.tcl,$(2),$(3),$(3)/logs,views_$(corner),LSF_VIEW_CORNER=$(corner) LSF_VIEW_SDC=$(LSF_ROOT)/flow/$(1)/views.sdc) &&) true
+	$(foreach timing,$(VIEW_TIMINGS_$(1)),$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(1),flow/views.tcl,$(2),$(3),$(3)/logs,views_$(if $(filter-out func,$(timing)),$(timing)_)$(corner),LSF_VIEW_CORNER=$(corner) LSF_VIEW_TIMING=$(timing) LSF_VIEW_SDC=$(call view_sdc,$(1),$(timing))) &&)) true
 	$(foreach mode,$(VIEW_MODES),$(call view_session,$(1),flow/view_constraints.tcl,$(2),$(3),$(3)/logs,constraints_$(mode),LSF_VIEW_MODE=$(mode)) &&) true
 	cp $(2)/6_final.v $(3)/$(1).v
 	cp $(2)/6_final.gds $(3)/$(1).gds
@@ -30,6 +38,7 @@ endef
 
 # the views of a level, file by file
 view_files = $(1).lef $(1).gds $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach timing,$(filter-out func,$(VIEW_TIMINGS_$(1))),$(foreach corner,$(VIEW_CORNERS),$(1)_$(timing)_$(corner).lib)) \
 	$(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
 
 .PHONY: stripe-view-files top-views top-view-files views-check views-check-stripe views-check-top \
@@ -51,19 +60,25 @@ VIEWS_CHECK := $(CHECKS)/views
 VIEWS_CHECK_PARTS ?= lef netlist gds spef liberty sdc
 VIEWS_CHECK_CORNERS ?= $(VIEW_CORNERS)
 VIEWS_CHECK_MODES ?= $(VIEW_MODES)
+# the timing modes of the Liberty views checked, all of the level's unless given
+VIEWS_CHECK_TIMINGS ?=
 
 # check_views LEVEL RESULTS VIEWS WORK
 define check_views
 	rm -rf $(4)
 	mkdir -p $(4)
 	-for corner in $(VIEWS_CHECK_CORNERS); do \
-		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$$corner,LSF_VIEW_CORNER=$$corner LSF_VIEW_SDC=$(LSF_ROOT)/flow/$(1)/views.sdc LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
+		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$$corner,LSF_VIEW_CORNER=$$corner LSF_VIEW_SDC=$(call view_sdc,$(1),func) LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
 	done
+	-$(if $(filter liberty,$(VIEWS_CHECK_PARTS)),$(foreach timing,$(filter-out func,$(or $(VIEWS_CHECK_TIMINGS),$(VIEW_TIMINGS_$(1)))),for corner in $(VIEWS_CHECK_CORNERS); do \
+		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$(timing)_$$corner,LSF_VIEW_CORNER=$$corner LSF_VIEW_TIMING=$(timing) LSF_VIEW_SDC=$(call view_sdc,$(1),$(timing)) LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
+	done;))
 	-$(if $(filter sdc,$(VIEWS_CHECK_PARTS)),for mode in $(VIEWS_CHECK_MODES); do for source in signoff handoff; do \
 		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$${mode}_$$source,LSF_VIEW_MODE=$$mode LSF_CHECK_SOURCE=$$source LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
 	done; done)
 	$(PYTHON) scripts/views_check.py --level $(1) --views $(3) --results $(2) --work $(4) \
-		--parts $(VIEWS_CHECK_PARTS) --corners $(VIEWS_CHECK_CORNERS) --modes $(VIEWS_CHECK_MODES)
+		--parts $(VIEWS_CHECK_PARTS) --corners $(VIEWS_CHECK_CORNERS) --modes $(VIEWS_CHECK_MODES) \
+		--timings $(or $(VIEWS_CHECK_TIMINGS),$(VIEW_TIMINGS_$(1)))
 endef
 
 views-check:
@@ -82,7 +97,8 @@ views_damaged_folder = rm -rf $(VIEWS_DAMAGED)/$(1) && mkdir -p $(VIEWS_DAMAGED)
 	for file in $(call view_files,larch_lsf); do ln -s $(abspath $(TOP_VIEWS))/$$file $(VIEWS_DAMAGED)/$(1)/$$file; done && \
 	rm $(VIEWS_DAMAGED)/$(1)/$(2)
 views_damaged_check = ! $(MAKE) --no-print-directory views-check-top TOP_VIEWS=$(VIEWS_DAMAGED)/$(1) \
-	VIEWS_CHECK=$(VIEWS_DAMAGED)/$(1)/check VIEWS_CHECK_PARTS="$(2)" VIEWS_CHECK_CORNERS="$(3)"
+	VIEWS_CHECK=$(VIEWS_DAMAGED)/$(1)/check VIEWS_CHECK_PARTS="$(2)" VIEWS_CHECK_CORNERS="$(3)" \
+	VIEWS_CHECK_TIMINGS=$(or $(4),func)
 
 views-check-damaged:
 	@echo "== the first pin of the LEF moved by one track"
@@ -116,6 +132,13 @@ views-check-damaged:
 	$(call view_session,larch_lsf,flow/views.tcl,$(TOP_VIEW_RESULTS),$(VIEWS_DAMAGED)/liberty_clock/written,$(VIEWS_DAMAGED)/liberty_clock/written,views_slow,LSF_VIEW_CORNER=slow LSF_VIEW_SDC=$(abspath $(VIEWS_DAMAGED))/liberty_clock/views.sdc) > /dev/null
 	cp $(VIEWS_DAMAGED)/liberty_clock/written/larch_lsf_slow.lib $(VIEWS_DAMAGED)/liberty_clock/larch_lsf_slow.lib
 	$(call views_damaged_check,liberty_clock,lef liberty,typical slow)
+	@echo "== a slow shift view written with the func views' SDC"
+	$(call views_damaged_folder,liberty_shift,larch_lsf_shift_slow.lib)
+	mkdir -p $(VIEWS_DAMAGED)/liberty_shift/written
+	ln -s $(abspath $(TOP_VIEWS))/larch_lsf_slow.spef $(VIEWS_DAMAGED)/liberty_shift/written/larch_lsf_slow.spef
+	$(call view_session,larch_lsf,flow/views.tcl,$(TOP_VIEW_RESULTS),$(VIEWS_DAMAGED)/liberty_shift/written,$(VIEWS_DAMAGED)/liberty_shift/written,views_shift_slow,LSF_VIEW_CORNER=slow LSF_VIEW_TIMING=shift LSF_VIEW_SDC=$(call view_sdc,larch_lsf,func)) > /dev/null
+	cp $(VIEWS_DAMAGED)/liberty_shift/written/larch_lsf_shift_slow.lib $(VIEWS_DAMAGED)/liberty_shift/larch_lsf_shift_slow.lib
+	$(call views_damaged_check,liberty_shift,lef liberty,typical slow,shift)
 	@echo "== the hand-off SDC of func with the level link's input budget at 350 ps"
 	$(call views_damaged_folder,sdc,larch_lsf_func.sdc)
 	sed 's/-max 450 \[get_ports {lk_valid lk_data\[\*\]}\]/-max 350 [get_ports {lk_valid lk_data[*]}]/' \

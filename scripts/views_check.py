@@ -1,6 +1,7 @@
 """Hold a level's hand-off views against its final layout and its timing: the abstract, netlist, GDS
-and SPEF against the database, each corner's Liberty against the layout's own timing at that corner,
-and each mode's hand-off SDC against the mode's constraints as sign-off reads them."""
+and SPEF against the database, each corner's Liberty views (the core clock's, and at the top the scan
+clock's) against the layout's own timing at that corner, and each mode's hand-off SDC against the
+mode's constraints as sign-off reads them."""
 
 import argparse
 import hashlib
@@ -149,7 +150,7 @@ def read_port_slacks(path):
     for line in read_text(path).splitlines():
         fields = line.split("\t")
         if fields[0] == "clock":
-            clocks[fields[1]] = float(fields[2])
+            clocks[fields[1]] = (float(fields[2]), tuple(fields[3].split()))
         elif fields[0] == "port":
             values = [None if value == "none" else float(value) for value in fields[3:7]]
             ports[fields[1]] = {"direction": fields[2], "setup": values[0:2], "hold": values[2:4]}
@@ -335,15 +336,23 @@ def check_spef(check, args, design, corner):
 
 # liberty
 
-def check_liberty(check, args, design, corner, lef_pins):
-    path = args.views / f"{design}_{corner}.lib"
+def liberty_label(corner, timing):
+    return f"liberty {corner}" if timing == "func" else f"liberty {timing} {corner}"
+
+
+def check_liberty(check, args, design, corner, lef_pins, timing):
+    # the func views keep the design's name, the views of another mode carry the mode's
+    stem = design if timing == "func" else f"{design}_{timing}"
+    label = liberty_label(corner, timing)
+    prefix = "" if timing == "func" else f"{timing}_"
+    path = args.views / f"{stem}_{corner}.lib"
     library = parse_liberty(read_text(path))
     cells = [child for child in library["groups"] if child["type"] == "cell"]
     voltage = float(library["attrs"].get("nom_voltage", "nan"))
     temperature = float(library["attrs"].get("nom_temperature", "nan"))
     expected = CORNER_CONDITIONS[corner]
-    check.result(f"liberty {corner} library",
-                 library["args"] == [f"{design}_{corner}"] and [cell["args"] for cell in cells] == [[design]]
+    check.result(f"{label} library",
+                 library["args"] == [f"{stem}_{corner}"] and [cell["args"] for cell in cells] == [[design]]
                  and abs(voltage - expected[0]) < 0.001 and abs(temperature - expected[1]) < 0.01,
                  f"library {library['args']}, cells {[cell['args'] for cell in cells]}, "
                  f"{voltage} V and {temperature} C against {expected[0]} V and {expected[1]} C")
@@ -359,16 +368,18 @@ def check_liberty(check, args, design, corner, lef_pins):
                 and pins[name]["attrs"].get("direction") != LEF_DIRECTION.get(lef_pins[name]["direction"]):
             wrong.append(f"{name}: {pins[name]['attrs'].get('direction')} in the Liberty, "
                          f"{lef_pins[name]['direction']} in the LEF")
-    check.result(f"liberty {corner} pins", not wrong, f"{len(pins)} pins against the LEF's {len(lef_pins)}", wrong)
+    check.result(f"{label} pins", not wrong, f"{len(pins)} pins against the LEF's {len(lef_pins)}", wrong)
 
-    clocks, ports = read_port_slacks(args.work / f"{corner}_ports.tsv")
+    clocks, ports = read_port_slacks(args.work / f"{prefix}{corner}_ports.tsv")
     if len(clocks) != 1:
-        check.result(f"liberty {corner} timing", False, f"{len(clocks)} clocks in the views' constraints, 1 expected")
+        check.result(f"{label} timing", False, f"{len(clocks)} clocks in the views' constraints, 1 expected")
         return
-    period = next(iter(clocks.values()))
+    period, sources = next(iter(clocks.values()))
     clock_pins = [name for name, pin in pins.items() if pin["attrs"].get("clock") == "true"]
     compared = []
     wrong = []
+    if sorted(clock_pins) != sorted(sources):
+        wrong.append(f"clock pins {sorted(clock_pins)} in the view, {sorted(sources)} in the layout's constraints")
     left_out = 0
     for name, pin in sorted(pins.items()):
         if name in clock_pins or name not in ports:
@@ -411,7 +422,7 @@ def check_liberty(check, args, design, corner, lef_pins):
                 compared.append((abs(model - layout), name, kind, edge, model, layout))
                 if abs(model - layout) > TOLERANCE_PS:
                     wrong.append(f"{name} {kind} {edge}: {model:.2f} ps in the view, {layout:.2f} ps in the layout")
-    latency = read_clock_latency(args.work / f"{corner}_latency.txt")
+    latency = read_clock_latency(args.work / f"{prefix}{corner}_latency.txt")
     for name in clock_pins:
         for arc in pins[name]["groups"]:
             kind = arc["attrs"].get("timing_type")
@@ -427,7 +438,7 @@ def check_liberty(check, args, design, corner, lef_pins):
                     wrong.append(f"{name} {kind} {edge}: {model:.2f} ps in the view, {layout:.2f} ps in the layout")
     worst = max(compared) if compared else None
     figure = f"worst {worst[0]:.4f} ps ({worst[1]} {worst[2]} {worst[3]})" if worst else "nothing compared"
-    check.result(f"liberty {corner} timing", not wrong and bool(compared),
+    check.result(f"{label} timing", not wrong and bool(compared),
                  f"{len(compared)} arcs against the layout's timing at {corner} within {TOLERANCE_PS} ps, {figure}, "
                  f"{len(wrong)} differ; {left_out} arcs not compared", wrong)
 
@@ -471,6 +482,7 @@ def main():
     parser.add_argument("--parts", nargs="+", default=["lef", "netlist", "gds", "spef", "liberty", "sdc"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "bist", "shift"])
+    parser.add_argument("--timings", nargs="+", default=["func"], help="the modes that the Liberty views are written in")
     args = parser.parse_args()
     design = args.level
     check = Check()
@@ -499,8 +511,11 @@ def main():
         except (OSError, ValueError, ImportError) as error:
             check.result(part, False, str(error))
     for corner in args.corners:
-        for part, run in (("spef", lambda: check_spef(check, args, design, corner)),
-                          ("liberty", lambda: check_liberty(check, args, design, corner, lef_pins))):
+        runs = [("spef", f"spef {corner}", lambda: check_spef(check, args, design, corner))]
+        for timing in args.timings:
+            runs.append(("liberty", liberty_label(corner, timing),
+                         lambda timing=timing: check_liberty(check, args, design, corner, lef_pins, timing)))
+        for part, label, run in runs:
             if part not in args.parts:
                 continue
             try:
@@ -508,7 +523,7 @@ def main():
                     raise ValueError("no LEF to compare with")
                 run()
             except (OSError, ValueError, IndexError, KeyError) as error:
-                check.result(f"{part} {corner}", False, str(error))
+                check.result(label, False, str(error))
     if "sdc" in args.parts:
         for mode in args.modes:
             try:

@@ -7,7 +7,11 @@ file mkdir $work
 proc write_port_slacks {path} {
   set file [open $path w]
   foreach clock [all_clocks] {
-    puts $file "clock\t[get_name $clock]\t[get_property $clock period]"
+    set sources {}
+    foreach pin [get_property $clock sources] {
+      lappend sources [get_full_name $pin]
+    }
+    puts $file "clock\t[get_name $clock]\t[get_property $clock period]\t[join $sources { }]"
   }
   foreach port [get_ports *] {
     set direction [get_property $port direction]
@@ -64,8 +68,15 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(LSF_VIEW_RESULTS)/6_final.odb
 
+# A session of the views of another mode than func writes only its timing figures, named with the
+# mode; the func session of the corner checks the abstract, netlist and SPEF.
+set timing func
+if {[info exists ::env(LSF_VIEW_TIMING)]} { set timing $::env(LSF_VIEW_TIMING) }
+set prefix ""
+if {$timing ne "func"} { set prefix ${timing}_ }
+
 # the layout's outline and pins, and its abstract and netlist written afresh
-if {$corner eq "typical"} {
+if {$timing eq "func" && $corner eq "typical"} {
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   set file [open $work/layout.tsv w]
@@ -89,9 +100,11 @@ if {$corner eq "typical"} {
 }
 
 # parasitics extracted afresh, and the view's SPEF of the corner for the timing below
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $work/${design}_$corner.spef
+if {$timing eq "func"} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $work/${design}_$corner.spef
+}
 read_spef $views/${design}_$corner.spef
 
 # the constraints of the timing views, with every data port at the clock's edge
@@ -106,8 +119,8 @@ foreach port [all_inputs] {
   if {[get_full_name $port] ni $clock_ports} { set_input_delay 0 -clock $clock $port }
 }
 set_output_delay 0 -clock $clock [all_outputs]
-write_port_slacks $work/${corner}_ports.tsv
-sta::redirect_file_begin $work/${corner}_latency.txt
+write_port_slacks $work/$prefix${corner}_ports.tsv
+sta::redirect_file_begin $work/$prefix${corner}_latency.txt
 report_clock_latency -include_internal_latency -digits 4
 sta::redirect_file_end
-close [open $work/$corner.done w]
+close [open $work/$prefix$corner.done w]
