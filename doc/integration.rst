@@ -376,7 +376,7 @@ shift models are its core-clock models moved by the scan clock's longer path
 to the clock mux, about 26 ps at SS and 20 ps at FF. In them, ``tst_si``
 needs -438 to -114 ps of setup and 174 to 477 ps of hold at SS, and
 ``tst_so`` follows ``scan_clk`` by 778 to 1,130 ps at SS and 461 to 686 ps at
-FF without load (run ``signoff_2``). The timing-model writer gives the
+FF without load (run ``signoff_3``). The timing-model writer gives the
 core-clock model's clock tree path as 584 ps at least and 403 ps at most at
 SS, the maximum ending at the stripes' ``clk`` pins without the stripes' own
 trees. The insertion delay to the registers is the one that the Clock trees

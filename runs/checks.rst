@@ -65,6 +65,13 @@ damaged input, to show that they fail.
      - 0 wrong bits, 3 min 40 s
      - the last scan output of ``u_stripe2`` left open (``make
        top-scan-check-damaged``): 65 wrong bits, all on chain 35, fails
+   * - scan chain trace (``scripts/scan_shift.py``, in ``make scan-check``)
+     - final netlists of run ``signoff_3``, 12 stripe chains and 52 top
+       chains
+     - 12 of 12 and 52 of 52 chains as reported
+     - both scan groups of ``u_stripe1`` and ``u_stripe2`` exchanged (``make
+       top-scan-check-swapped``): the shift passes with 0 wrong bits, the
+       trace fails with 28 of 52 chains as reported
    * - BIST run time (``make bist-demo``)
      - RTL, and the final netlists of ``top_route_5`` and ``stripe_eco_1`` in
        Verilator, one read bit stuck in kernel macro 3 of stripe 2 and then
@@ -78,7 +85,9 @@ damaged input, to show that they fail.
      - 22 items a level pass, Liberty arcs within 0.0003 ps of the layout
      - a moved pin, a removed register, another GDS, a cut SPEF, a fast
        view with the slow arcs, a view with a driving cell on the clock, a
-       changed port budget (``make views-check-damaged``): each fails
+       changed port budget (``make views-check-damaged``): each fails; from
+       run ``signoff_3`` also a slow shift model written with the func
+       constraints, which fails on its clock pin and 791 arcs
 
 The four-state check runs on the gate-level netlists, not on the RTL. On the
 RTL a removed reset of the credit counters still passed, because an if

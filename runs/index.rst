@@ -264,6 +264,24 @@ stripes.
      - 0 (global route)
      - 0
      - 1,082
+   * - signoff_3 (stripe)
+     - 20e9f99
+     - GDS, sign-off PASS
+     - +74.6
+     - 0
+     - +8.1
+     - 0 (global route)
+     - 0
+     - 5,474
+   * - signoff_3 (top)
+     - 20e9f99
+     - GDS, sign-off PASS
+     - +27.6
+     - 0
+     - +1.6
+     - 0 (global route)
+     - 0
+     - 1,082
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
@@ -272,9 +290,9 @@ corner. ``stripe_route_1`` reads extracted parasitics, and its DRC count is
 the router's. From ``stripe_route_2`` on, a stripe run with sign-off gives
 sign-off's slack and the deck's DRC. The top's runs give the flow's final
 report, with the stripes as their timing views, except ``top_route_5`` to
-``top_route_9``, ``signoff_1`` and ``signoff_2``, which give sign-off's.
-``signoff_1`` and ``signoff_2`` are clean ``make signoff`` runs of both
-levels, and ``signoff_2`` is the run of record. Runs marked as trials were
+``top_route_9`` and the ``signoff`` runs, which give sign-off's. The
+``signoff`` runs are clean ``make signoff`` runs of both levels, and
+``signoff_3`` is the run of record. Runs marked as trials were
 made with flow settings that changed again before they were committed, and
 their records give the settings.
 
