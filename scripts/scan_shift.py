@@ -42,7 +42,7 @@ def chain_report(report, first=0):
     return chains
 
 
-# port directions and widths of one module, from the declarations that OpenROAD writes
+# port directions, widths and least significant bits of one module, as OpenROAD declares them
 def module_ports(netlists, top):
     for netlist in netlists:
         with open(netlist) as net:
@@ -54,22 +54,11 @@ def module_ports(netlists, top):
         for direction, msb, lsb, name in re.findall(
                 r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", found.group(1), re.MULTILINE):
             width = abs(int(msb) - int(lsb)) + 1 if msb else 1
-            ports[name] = (direction, width)
+            ports[name] = (direction, width, int(lsb) if msb else None)
         if not ports:
             sys.exit(f"scan shift: no port declarations of {top} in {netlist}")
         return ports
     sys.exit(f"scan shift: no module {top} in {' '.join(netlists)}")
-
-
-# widths of the buses of one module that count from bit 0
-def bus_widths(netlists, module):
-    for netlist in netlists:
-        with open(netlist) as net:
-            found = re.search(rf"^module\s+{module}\s*\((.*?)^endmodule", net.read(), re.MULTILINE | re.DOTALL)
-        if found:
-            return {name: int(msb) + 1 for msb, name in
-                    re.findall(r"^\s*(?:input|output)\s+\[(\d+):0\]\s*(\w+)\s*;", found.group(1), re.MULTILINE)}
-    return {}
 
 
 def cell_library(work):
@@ -255,7 +244,8 @@ def trace_chains(netlists, top, scan_in, scan_out, expected, block_in, block_out
     for instance, (cell, pins) in module["instances"].items():
         if block_in in pins or block_out in pins:
             if cell not in widths:
-                widths[cell] = bus_widths(netlists, cell)
+                widths[cell] = {name: width for name, (_, width, least) in module_ports(netlists, cell).items()
+                                if least == 0}
             for pin in (block_in, block_out):
                 if len(pins.get(pin, [])) != widths[cell].get(pin):
                     raise NetlistError(f"{instance} ({cell}) connects {len(pins.get(pin, []))} bits of {pin}, "
@@ -412,7 +402,7 @@ def main():
         if ports.get(port, ("", 0))[0] != "input":
             sys.exit(f"scan shift: {args.top} has no input {port} to hold")
     named = {args.clock, args.enable, args.scan_in} | {port for port, _ in holds}
-    holds += [(port, f"{width}'d0") for port, (direction, width) in sorted(ports.items())
+    holds += [(port, f"{width}'d0") for port, (direction, width, _) in sorted(ports.items())
               if direction == "input" and port not in named]
 
     # the chains traced through the netlist
