@@ -115,3 +115,59 @@ second reading of the plan.
      - After a frame strobe ``st_ready`` stays low until every stripe has
        loaded its first window.
      - ``test=boundaries``, a pixel strobe in the cycle after a frame strobe
+
+Release 1.2
+-----------
+
+The field ceiling of release 1.2 was reviewed in the same way, against the
+specification, the interface and the RTL of the link interface, the stripe's
+tables and the field output as built. Rows E1 and E2 come from that review,
+and the design answers both as given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - With one shadow and one active ceiling compared at the output stage,
+       a ceiling of 2000 active, a ceiling of 16383 committed and a frame
+       strobe one cycle after pixel P, the tables become active at window
+       select about four cycles later, while P and the pixels before it are
+       still in the kernel read registers, the lanes and the adder tree.
+       They reach the output register after the swap and take the new
+       ceiling, so each stream sends about five words above the ceiling of
+       their own set, and every word held by ``fs_stall`` across the swap
+       is affected.
+     - high
+     - The ceiling travels with the pixel beside the shift, from window
+       select through the kernel read register set and the adder tree, and
+       the output stage compares with the carried value.
+     - ``test=boundaries``, ceilings lowered and raised at frame strobes
+       right behind a pixel with words in flight, and ``test=stall``, the
+       same with ``fs_stall`` held across the swap, both with two frame
+       strobes that take a COMMIT within 30 cycles, every word checked
+       against the model
+   * - E2
+     - After a reset in mid-frame the tables and the shift are 0, so F
+       saturates at 16383 for ordinary levels, and a ceiling reset to 16383
+       no longer bounds the words until the host loads and commits a set.
+     - medium
+     - The reset value stays 16383, so that a block never given a ceiling
+       behaves as release 1.1. The interface states that field words from a
+       reset until the first frame strobe that takes a COMMIT are not
+       meaningful and are masked by the receiver, as they already were with
+       the cleared tables.
+     - ``test=reset``, three seeds, with committed and shadow ceilings
+       before a reset at a random cycle of traffic, the words after it and
+       those of the first committed frame checked against the model
+
+The same review found consistent with the design the discard of a ceiling
+entry with an index over 3 at the spine, the hold of ceiling entries behind a
+pending COMMIT and during BIST, a ceiling entry decoded in the cycle before its
+COMMIT, ceilings of 0 and 16383, and the latency with the compare in the
+existing output stage (19 of 20 cycles).

@@ -136,10 +136,11 @@ Each word is one packet. Bits 63 to 60 give the opcode.
        [48:47] quarter q, [31:0] taps 4q to 4q+3, tap 4q+i in bits 8i+7 to 8i
    * - 3
      - TABLE
-     - [59:58] table t, [57:52] index i, [12:0] entry. t = 0: column entry of
+     - [59:58] table t, [57:52] index i, [13:0] entry. t = 0: column entry of
        zone column i (0 to 63), tile column in [2:0] and weight in [12:8].
        t = 1: row entry of zone row i (0 to 35), tile row in [1:0]. t = 2:
-       normalization shift in [3:0], index ignored
+       normalization shift in [3:0], index ignored. t = 3 (release 1.2):
+       ceiling of field stream i (0 to 3) in [13:0]
    * - 4
      - WRITE
      - [59:52] register address, [31:0] data
@@ -150,9 +151,9 @@ Each word is one packet. Bits 63 to 60 give the opcode.
      - COMMIT
      - no fields; ends a level set and its tables (see Level sets)
 
-Words with any other opcode, LEVEL words with y over 35, TABLE words with t = 3
-and row entries with i over 35 are discarded without effect. Bits not named
-above are ignored.
+Words with any other opcode, LEVEL words with y over 35, row entries with i
+over 35 and ceiling entries with i over 3 are discarded without effect. Bits
+not named above are ignored.
 
 A kernel word is written into the kernel store when its quarter 3 arrives. It
 then holds the quarters 0 to 2 most recently received by any KERNEL packet,
@@ -178,7 +179,8 @@ Configuration registers
    * - 0x00
      - ID
      - R
-     - [31:16] 0x4C53, [15:8] 1 (version), [7:0] the number of tap lanes
+     - [31:16] 0x4C53, [15:8] 2 (version, release 1.2), [7:0] the number of
+       tap lanes
    * - 0x01
      - STATUS
      - R
@@ -232,15 +234,15 @@ Level sets
 ----------
 
 Each stripe holds two level buffers. Pixels read the front buffer, and LEVEL
-packets write the back buffer. The tile tables and the normalization shift
-are also held twice: TABLE packets write the shadow copy, and pixels use the
-active copy.
+packets write the back buffer. The tile tables, the normalization shift and
+the field ceiling are also held twice: TABLE packets write the shadow copy,
+and pixels use the active copy.
 
 A COMMIT packet marks the levels and tables written so far as complete. A
 frame strobe that transfers in cycle t takes a COMMIT decoded in cycle t or
-earlier: it swaps the level buffers and copies the shadow tables and shift
-into the active ones, in all four stripes at the same frame mark. A COMMIT
-decoded in cycle t+1 or later stays pending for the next frame strobe. With
+earlier: it swaps the level buffers and copies the shadow tables, shift and
+ceilings into the active ones, in all four stripes at the same frame mark. A
+COMMIT decoded in cycle t+1 or later stays pending for the next frame strobe. With
 no earlier word in the link FIFO, a frame strobe therefore takes a COMMIT that
 transferred two or more cycles before it, and not one that transferred in the
 cycle before it, in the same cycle or later. A READ response that follows a
@@ -269,12 +271,19 @@ the first window of the frame, so a READ that transfers in the same cycle as
 the frame strobe, with no earlier word in the link FIFO, reads STATUS[3:2] as
 10.
 
-Reset clears every shadow and active table entry and the shift to 0, and makes
-level buffer 0 the front buffer. It leaves the contents of the macros as they
-were, so video after a reset without a new commit uses the levels held in
-buffer 0 and the kernels held before, with the cleared tables. Level and
-kernel contents are undefined after power-up and after a BIST run, and field
-words computed from them are undefined.
+Reset clears every shadow and active table entry and the shift to 0, sets the
+shadow and active ceilings of every stream to 16383, and makes level buffer 0
+the front buffer. It leaves the contents of the macros as they were, so video
+after a reset without a new commit uses the levels held in buffer 0 and the
+kernels held before, with the cleared tables. Level and kernel contents are
+undefined after power-up and after a BIST run, and field words computed from
+them are undefined.
+
+With the cleared tables and a shift of 0 most words saturate at 16383, which
+the ceiling of 16383 leaves as they are. Field words from a reset until the
+first frame strobe that takes a COMMIT are not meaningful, and the receiver
+masks them. A block that is never given a ceiling behaves exactly as in
+release 1.1.
 
 Ordering
 --------
@@ -341,6 +350,16 @@ Field streams
 Stream S presents the field words of stripe S in the order of the pixel
 strobes. A field word transfers in a cycle where ``fs_valid[S]`` is high and
 ``fs_stall`` was low in the previous cycle. Each word transfers exactly once.
+While ``fs_valid[S]`` is low, ``fs_dataS`` shows the last word presented on
+stream S, or 0 if none was presented since reset.
+
+From release 1.2 the word of a pixel is min(C_S, F), where F is the word of
+the specification (section Normalization) and C_S the ceiling of stream S in
+the same active set as the tables and shift that F was computed with. Pixels
+strobed before a frame strobe that takes a COMMIT use the old set and those
+after it the new one, ceiling included, so a word that is still in the
+pipeline or held by ``fs_stall`` when the sets swap keeps the ceiling of its
+own set.
 
 ``fs_stall`` is registered at the pins. A word presented in cycle t is still
 presented in cycle t+1 if ``fs_stall`` was high in cycle t-1. So the four
@@ -408,8 +427,9 @@ of ``clk``. ``scan_clk`` has no reset and no function outside shift mode.
 at most), one cycle of reset at every register and margin. Reset clears the
 link FIFO, the credits, the request FIFOs, every pipeline stage, the field
 return, a pending commit, the BIST controller and its fail flags, the tables
-and the error bits. The kernel quarters held for a partly sent kernel word are
-undefined after reset, so the host sends every kernel word whole again.
+and the error bits, and sets the ceilings to 16383 (see Level sets). The
+kernel quarters held for a partly sent kernel word are undefined after reset,
+so the host sends every kernel word whole again.
 
 ``lk_ready``, ``st_ready``, ``lk_rsp_valid`` and ``fs_valid`` are low from the
 third cycle after ``rst_n`` falls until reset has ended at every register.
@@ -491,7 +511,7 @@ chain ports.
    * - ``fo_data``
      - out
      - 14
-     - the field word
+     - the field word, kept until the next one (0 after reset)
    * - ``fo_hold``
      - in
      - 1
@@ -547,8 +567,9 @@ chain ports.
 
 The spine sends each LEVEL, KERNEL and TABLE packet, and each WRITE packet, to
 all four stripes on ``lv_*``. A stripe keeps the LEVEL words of column groups
-4S-1 to 4S+4 and the column entries of zone columns 16S-2 to 16S+17, and takes
-every KERNEL word, every row entry and the shift.
+4S-1 to 4S+4, the column entries of zone columns 16S-2 to 16S+17 and the
+ceiling entry with index S, and takes every KERNEL word, every row entry and
+the shift.
 
 The spine sends one strobe a cycle at most on ``px_*`` and at most as many as
 the stripe has returned credits, so the request FIFO never overflows. After
@@ -624,6 +645,54 @@ that follow it. A run is named by its ``test`` plusarg.
      - The pixels before the mark use the old set, those after it the new
        one (Level sets).
      - ``test=stall``
+   * - a frame strobe that takes a COMMIT with new ceilings, right behind a
+       pixel, while the words of earlier pixels are in the pipeline
+     - Each word keeps the ceiling of the set it was computed with (Field
+       streams).
+     - ``test=boundaries``, five swaps that lower and raise each stream's
+       ceiling about the words in flight, each frame strobe checked to
+       transfer with at least three words in flight on every stream
+   * - the same with ``fs_stall`` held across the swap
+     - Each held word keeps the ceiling of its own set (Field streams).
+     - ``test=stall``, the same five swaps under each of four stall pulses,
+       which start on one of the last three pixels before the frame strobe
+       and last 12 to 40 cycles
+   * - two frame strobes that each take a COMMIT, the second within 30
+       cycles of the first
+     - The words of the three sets keep their own ceilings (Field streams).
+       The second set's words wait behind the first COMMIT (Level sets).
+     - ``test=boundaries``, and ``test=stall`` with a stall that keeps words
+       from before the first frame strobe in flight at the second
+   * - a ceiling entry decoded in the cycle before its COMMIT, with a frame
+       strobe in the COMMIT's decode cycle or the cycle before it
+     - The frame strobe takes the ceiling with the COMMIT only if it takes
+       the COMMIT (Level sets).
+     - ``test=config``
+   * - ceiling entries behind a pending COMMIT
+     - They are held until the swap and belong to the next set (Level sets).
+     - ``test=config``, and ``test=boundaries`` for the second of two
+       frame strobes
+   * - ceiling entries during a BIST run
+     - They are held until the run ends, and a READ behind them is answered
+       after it (Ordering, BIST).
+     - ``test=bist``, with STATUS read behind the entries, and with the
+       entries in the reload sent during the second run
+   * - two ceiling entries for one stream in one set
+     - The later entry is the set's ceiling (Level sets).
+     - ``test=config``
+   * - ceiling, table and shift entries in one set
+     - They become active together at the frame strobe that takes the
+       set's COMMIT (Level sets).
+     - ``test=bist``, with the whole reload held during the second run
+   * - ceiling entries with an index over 3
+     - They are discarded, and no stream's ceiling changes (Level link).
+     - ``test=config``, with indices 4 to 63 and a ceiling of 1
+   * - a reset with ceilings in the shadow or active copy
+     - Both copies read 16383 after the reset, and the words of the first
+       frame that takes a COMMIT use the ceilings of that set (Level sets,
+       Reset).
+     - ``test=reset``, three seeds, with the words after the reset and
+       those of the first committed frame checked
    * - a WRITE of 1 to an ERROR bit whose condition still holds
      - The bit stays set (Configuration registers).
      - ``test=config``, with illegal tables cleared and read back

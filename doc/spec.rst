@@ -74,7 +74,25 @@ Normalization
    F   = min(16383, sum)                                     if sh = 0
    F   = min(16383, (sum + 2^(sh-1)) >> sh)                  if sh > 0
 
-sh is the 4-bit normalization shift, and F is the 14-bit field word.
+sh is the 4-bit normalization shift, and F is the 14-bit normalized word.
+
+Field ceiling
+~~~~~~~~~~~~~
+
+From release 1.2 each field stream has a programmable ceiling C_S, a 14-bit
+table entry of stripe S, and the field word of the stripe is
+
+.. code-block:: text
+
+   G = min(C_S, F)
+
+C_S is the ceiling of the same table set as the tile tables and the shift
+that F was computed with. A TABLE packet with t = 3 and index S carries it in
+bits 13 to 0, and one with an index over 3 is discarded (interface document,
+section Level link). It is written and made active as the other table entries
+are (interface document, section Level sets), and reset sets it to 16383, so
+a block that is never given a ceiling gives G = F, exactly as in release 1.1.
+The ID register's version field reads 2 from release 1.2.
 
 Table rules
 ~~~~~~~~~~~
@@ -173,10 +191,10 @@ Units
        shift and saturate to 14 bits
    * - field output
      - stripe
-     - output register and ``fo_hold`` input register
+     - ceiling compare, output register and ``fo_hold`` input register
    * - stripe configuration
      - stripe
-     - shadow and active tile tables and shift, table rule checks
+     - shadow and active tile tables, shift and ceiling, table rule checks
 
 LANES is set in the common package. The RTL is correct for 8, 9 and 10 lanes.
 At 9 and 10 lanes a lane cycle holds taps of two pixels, so the two A and B
@@ -226,7 +244,7 @@ three lane cycles.
    * - adder tree and accumulation
      - stripe
      - 3
-   * - round, shift, saturate, output register
+   * - round, shift, saturate, ceiling, output register
      - stripe
      - 1
    * - return register
@@ -295,6 +313,19 @@ kernel write delays one of them by a few cycles. Level, table and commit
 packets after the commit wait at the decoder until every stripe has swapped,
 so no level word lands in the buffer that is about to become the front one.
 Kernel writes are not buffered and take the macro ahead of a read.
+
+A pixel takes the active shift and, from release 1.2, the active ceiling at
+window select, and both travel with it through the kernel arbiter, the kernel
+read register set and the adder tree to the output stage, where the ceiling is
+compared in the cycle that rounds, shifts and saturates. The tables become
+active when the frame mark reaches window select, while the pixels before the
+mark are still in the pipeline or held by a stall, so a ceiling register read
+at the output stage would bound those words with the next set's ceiling. The
+ceiling is carried in the registers that carry the shift and adds no stage,
+so the latency is unchanged. The rounded word exceeds C_S exactly when 2 sum
+is at least (2 C_S + 1) << sh, so the adder tree registers that limit with
+the sum, and the output stage selects C_S from that compare beside the shift
+rather than after the rounding.
 
 Clocks, resets and modes
 ------------------------

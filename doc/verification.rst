@@ -13,11 +13,14 @@ Reference model
 
 ``model/lsf_model.py`` computes the function of the specification bit for bit
 and keeps the state that the ports can see: the two level buffers, the shadow
-and active tables, the kernels, the line and column counters and the error
-bits. Contents that the specification leaves undefined are tracked, and a
-word computed from them is not checked. ``model/lsf_cases.py`` writes the
-stimulus and expected words of each run to ``tests/cases/``, and
-``tests/test_model.py`` holds the model to hand-computed cases (14 tests).
+and active tables, shift and ceilings, the kernels, the line and column
+counters and the error bits. Contents that the specification leaves undefined
+are tracked, and a word computed from them is not checked. The model follows
+the strobes in order, so each pixel's word is bounded by the ceiling of the
+set that was active at its strobe. ``model/lsf_cases.py`` writes the stimulus
+and expected words of each run to ``tests/cases/``, which are generated files,
+and ``tests/test_model.py`` holds the model to hand-computed cases (16 tests,
+two of them on the ceiling).
 
 Runs
 ----
@@ -36,19 +39,29 @@ Runs
    * - ``test=boundaries``
      - A line strobe in the cycle after a line's last pixel, a pixel strobe in
        the cycle after each line and frame strobe, and isolated pixels with
-       long gaps, with the latency asserted.
+       long gaps, with the latency asserted. Then five frame strobes right
+       behind a pixel that take a COMMIT with new ceilings, which lower and
+       raise each stream's ceiling about the words in flight, two frame
+       strobes that take a COMMIT within 30 cycles, and a frame whose
+       ceilings lie below every one of its 240 words.
    * - ``test=stall`` (two seeds)
      - ``fs_stall`` raised and released in every phase of a pixel and of a
        kernel read, each word checked to transfer exactly once, frame
        strobes that take a commit while pixels are held in the request FIFO,
        and stall pulses starting in each of the 14 cycles after a line
        strobe and after a frame strobe, and on the pixel just before either.
+       Then the ceiling swaps of ``test=boundaries`` under four stall pulses
+       held across the swap, and two pairs of frame strobes within 30 cycles
+       under a stall that keeps words of three sets in flight.
    * - ``test=bist``
      - BIST entered in mid-traffic, all 32 fail flags read back as passing,
        then kernels and a level set loaded again and video checked. A second
        run is started under a 150-cycle stall, so that its drain must wait,
        with STATUS, BIST_FAIL and BIST_CYCLES read during the run, a second
        start ignored, a COMMIT decoded and the whole reload sent during it.
+       Ceiling entries sent during the first run hold a READ of STATUS behind
+       them until the run ends, and the reload of the second run carries
+       ceilings with its tables.
    * - ``test=bist_fault`` (two seeds)
      - A read bit stuck in one macro, which alone must read as failing, then
        runs with a bit stuck in every macro, at every byte of the word over
@@ -64,16 +77,40 @@ Runs
        after a frame strobe, a READ beside a swapping frame strobe, a frame
        with no commit, a partial level set, illegal tables with every kind
        of rule break at every entry and their error bits, and illegal
-       entries in video.
+       entries in video. At the end, ceilings of 0 and 16383 in one set,
+       entries with bits 51 to 14 set and entries written twice, the 60
+       ceiling indices over 3, ceiling entries held behind a pending COMMIT,
+       and a ceiling entry decoded in the cycle before its COMMIT with the
+       frame strobe 1 and 2 cycles after the COMMIT.
    * - ``test=reset`` (three seeds)
      - Reset at its minimum length in mid-traffic from a random state, a
        link word and a strobe offered in the first cycle that the ready
        outputs rise, video after the reset without a new commit, reset with
        a COMMIT pending, which is lost, and reset at a random cycle of a BIST
-       march, after which the registers read 0.
+       march, after which the registers read 0. Committed ceilings and new
+       shadow ceilings stand before the first reset, so the words after it
+       show that both copies read 16383, and the first frame that takes a
+       COMMIT after the BIST reset carries new ceilings.
    * - ``test=edges``
      - Windows at the four panel edges and at the stripe boundaries, and a
        burst of pixels on every zone row under two row tables.
+
+Until a case writes a ceiling, every stream's ceiling is 16383, so the release
+1.1 parts of every run, and the whole of ``test=workload`` and
+``test=edges``, show the reset value. The frame strobes of the ceiling cases
+carry checks of their own, so that the bench fails a run whose case does not
+reach the state it was written for. At each frame strobe that swaps the
+ceilings behind a pixel, at least three words must be in flight on every
+stream. The second of two frame strobes must transfer within 30 cycles of the
+first, with a word in flight on every stream, and under a stall with a word
+of a pixel strobed before the first one, so that words of three sets are in
+the pipeline at once.
+
+In every run the bench also checks that a stream whose ``fs_valid`` bit is low
+shows its last word, or 0 after a reset, as the interface requires. The words
+between a reset and the first frame strobe that takes a COMMIT are checked
+against the model from the reset values of the tables and ceilings, although
+the receiver masks them.
 
 ``make bench-lanes`` runs the same bench at 9 and 10 lanes.
 
@@ -99,6 +136,99 @@ level, where the two lines left are the BIST controller's default case. It
 catches 29 of 30 and 19 of 20 mutants at the stripe level, and 30 of 30 and
 19 of 20 at the top level, and runs the bench on both levels' gate-level
 netlists.
+
+Release 1.2
+~~~~~~~~~~~
+
+The release 1.2 figures come from ``make bench`` and ``make bench-lanes``,
+and from ``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels, on the release 1.2 RTL with the bench and cases of this document.
+Every run passes at 8, 9 and 10 lanes, and the figures at 8 lanes and the
+rates at 9 and 10 lanes are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 8 lanes
+     - 9 lanes
+     - 10 lanes
+   * - edge_peak_pct
+     - 99
+     - 99
+     - 99
+   * - edge_px_per_kcycle
+     - 1,992
+     - 2,240
+     - 2,487
+   * - pixel_latency_max
+     - 19
+     - 19
+     - 18
+   * - stall_hold_max
+     - 2
+     - 2
+     - 2
+   * - bist_cycles
+     - 20,529
+     - 20,528
+     - 20,528
+
+At the stripe level the sign-off run gives 100% of lines (590) and of
+branches (241) and catches 29 of 30 and 19 of 20 control mutants. At the top
+level it gives 99.8% of lines (891 of 893) and 99.5% of branches (377 of
+379), where the two lines left are the BIST controller's default case as
+before, and catches 30 of 30 and 19 of 20 control mutants. The twelve runs
+take about 18 s of simulation at each level.
+
+The release 1.1 vectors were also run unchanged on the release 1.2 RTL, but
+for the ID register's version field. They were written by ``model/lsf_cases.py``
+of commit f0d4e4f with the expected ID changed from version 1 to version 2,
+and all twelve runs pass with the figures of release 1.1. The release 1.1
+``test=config`` sends a TABLE word with t = 3 and index 0 among its discarded
+words, which release 1.2 takes as a ceiling of 4,095 for stream 0 from the
+next COMMIT on. No word of stream 0 after that COMMIT exceeds 4,095 in that
+run, so its expected words are the same under both releases. The release 1.2
+cases give that word index 4 instead.
+
+Bad designs
+~~~~~~~~~~~
+
+The bench was run on copies of the release 1.2 RTL, each with one fault, to
+show that the ceiling cases fail on a wrong design. Each copy was built and
+run with ``make bench-one`` (``BENCH_RTL`` naming the copy), which runs all
+twelve runs with the cases of this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - runs that fail
+   * - the output stage compares with the active ceiling register instead
+       of the carried one (design review item E1)
+     - ``test=boundaries`` (118 words differ), ``test=stall`` (402 words
+       in each seed) and ``test=config`` (17 words), and the others pass
+   * - reset sets both ceiling copies to 0
+     - every run that checks field words, ten of twelve; the
+       ``test=bist_fault`` runs check none
+   * - reset sets the active ceiling to 8,191
+     - the three ``test=reset`` runs, through the saturated words after
+       the reset (design review item E2)
+   * - the ceiling is written into the active copy at once, without the
+       shadow copy
+     - ``test=boundaries``, ``test=stall``, ``test=config`` and two of the
+       three ``test=reset`` seeds
+   * - the spine passes ceiling entries with any index and each stripe
+       compares only index bits 1 and 0
+     - ``test=config``, through the entries with indices 4 to 63
+   * - the spine does not hold ceiling entries during BIST
+     - ``test=bist``, where the READ behind the entries is answered during
+       the run
+   * - the field output register clears bit 5 of its word in every cycle
+       that it takes no word
+     - all twelve runs, through the idle streams' data
 
 Own checks
 ----------
@@ -227,8 +357,13 @@ Mutants
 -------
 
 ``signoff run --only mutants`` catches 29 of 30 and 19 of 20 control mutants
-at the stripe level, and 30 of 30 and 19 of 20 at the top level. Three
-survivors remain, and no sequence at the ports can expose them:
+at the stripe level, and 30 of 30 and 19 of 20 at the top level, in release
+1.1 and again in release 1.2. The draw follows the text of the RTL, so release
+1.2 drew some mutants anew. One of them cleared a bit of the field output
+register in the cycles that it takes no word, which shows on ``fs_data``
+while ``fs_valid`` is low, and it survived until the bench checked the data of
+idle streams, which the interface now specifies. The same three survivors
+remain in both releases, and no sequence at the ports can expose them:
 
 - ``lsf_adder_tree``, ``mark_first`` entry 1 never written. At 8 lanes the
   register's value is all ones in every cycle, and the register has no reset.

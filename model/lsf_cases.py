@@ -37,6 +37,12 @@ CMD_MEASURE_END = 0x61
 FLAG_EARLY = 0x01
 FLAG_EITHER = 0x02
 
+# frame strobe argument: words that must still be in flight on every stream when
+# it transfers, whether one of them must come from before the previous frame, and
+# the most cycles after the previous frame
+FRAME_OLDER_SET = 1 << 16
+FRAME_WITHIN = 32
+
 # strobe that starts a stall pulse
 PULSE_ON_PIXEL = 0x00
 PULSE_ON_LINE = 0x01
@@ -49,6 +55,7 @@ READ_FAULT = 0x04
 READ_HELD = 0x08
 
 DONT_CARE = 1 << 14
+ID_VALUE = (lsf.ID_CODE << 16) | (lsf.ID_VERSION << 8)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -83,11 +90,11 @@ class Run:
     def sync(self):
         """Wait until every word sent has been decoded."""
         self.emit(CMD_LINK_WAIT)
-        self.read(lsf.REG_ID, 0xFFFFFF00, 0x4C530100)
+        self.read(lsf.REG_ID, 0xFFFFFF00, ID_VALUE)
         self.emit(CMD_RESPONSE_WAIT)
 
     def check_id(self):
-        self.read(lsf.REG_ID, 0xFFFFFF00, 0x4C530100, READ_ID)
+        self.read(lsf.REG_ID, 0xFFFFFF00, ID_VALUE, READ_ID)
 
     def check_errors(self, mask=0xFFFFFFFF):
         self.read(lsf.REG_ERROR, mask, self.model.error & mask)
@@ -131,11 +138,16 @@ class Run:
         self.link(lsf.commit_packet())
         self.sync()
 
+    def set_ceilings(self, ceilings):
+        for stream, ceiling in enumerate(ceilings):
+            self.link(lsf.ceiling_packet(stream, ceiling))
+
     # stripe timing
 
-    def frame(self, early=False):
+    def frame(self, early=False, in_flight=0, older_set=False, within=0):
         self.model.frame()
-        self.emit(CMD_FRAME, 0, FLAG_EARLY if early else 0)
+        argument = in_flight | (FRAME_OLDER_SET if older_set else 0) | (within << FRAME_WITHIN)
+        self.emit(CMD_FRAME, argument, FLAG_EARLY if early else 0)
 
     def line(self, early=False):
         self.model.new_line()
@@ -149,6 +161,7 @@ class Run:
             argument |= slot << (16 * stripe)
         self.emit(CMD_PIXEL, argument, FLAG_EARLY if early else 0)
         self.pixels += 1
+        return words
 
     def pixels_to(self, count):
         for _ in range(count):
@@ -381,6 +394,11 @@ def run_boundaries():
         run.emit(CMD_STROBE_WAIT)
         run.emit(CMD_IDLE, 24 + 3 * gap)
     run.drain()
+
+    ceiling_swaps(run, rng)
+    middle = middle_ceilings(run.model, 12)
+    double_swap(run, [c // 2 for c in middle], [lsf.FIELD_MAX, middle[1], 0, middle[3]])
+    ceiling_below_frame(run)
     return run
 
 
@@ -430,6 +448,13 @@ def run_stall():
         run.drain()
 
     stall_beside_marks(run)
+
+    # ceilings changed at frame strobes under stalls held across the swap
+    ceiling_swaps(run, rng, stalls=[(1, 0, 20), (1, 2, 30), (2, 1, 12), (3, 0, 40)])
+    for stall in ((4, 30), (10, 20)):
+        middle = middle_ceilings(run.model, 12)
+        double_swap(run, [c // 2 for c in middle], [lsf.FIELD_MAX, 0, middle[2], middle[3]],
+                    stall=stall)
     return run
 
 
@@ -461,12 +486,17 @@ def stall_beside_marks(run):
     run.drain()
 
 
-def bist_block(run, fault=None):
+def bist_block(run, fault=None, ceilings=None):
     # the last strobe before the start is admitted first, while its word is in flight
     run.emit(CMD_STROBE_WAIT)
     run.link(lsf.write_packet(lsf.REG_BIST_CTRL, 1))
     run.model.bist()
     run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0)
+
+    # ceiling words are held until the run ends, and the READ behind them with them
+    if ceilings is not None:
+        run.set_ceilings(ceilings)
+        run.read(lsf.REG_STATUS, 0x3, 0x2, READ_HELD)
     for _ in range(30):
         run.pixel()
     run.emit(CMD_LINK_WAIT)
@@ -493,7 +523,7 @@ def run_bist():
     run.read(lsf.REG_STATUS, 0x3, 0x0)
     run.go_to_line(100)
     run.pixels_to(200)
-    bist_block(run)
+    bist_block(run, ceilings=[1500, lsf.FIELD_MAX, 800, 3000])
 
     # reload everything and check video again
     second = random_kernels(rng)
@@ -540,6 +570,7 @@ def bist_with_configuration(run, rng):
     held = [lsf.column_entry_packet(x, c, w) for x, (c, w) in enumerate(col_table)]
     held += [lsf.row_entry_packet(y, r) for y, r in enumerate(row_table)]
     held.append(lsf.shift_packet(12))
+    held += [lsf.ceiling_packet(s, c) for s, c in enumerate([lsf.FIELD_MAX, 700, 2500, 0])]
     held += [lsf.level_packet(y, g, levels[y][4 * g:4 * g + 4])
              for y in range(lsf.ZONE_ROWS) for g in range(16)]
     for word in held:
@@ -612,7 +643,7 @@ def run_config():
     run.link((0x7 << 60) | 0x123456789)
     run.link((0xF << 60) | 0xFFFF)
     run.link(lsf.level_packet(40, 3, [4095] * 4))
-    run.link((lsf.OP_TABLE << 60) | (3 << 58) | 0xFFF)
+    run.link(lsf.ceiling_packet(4, 0xFFF))
     run.link(lsf.row_entry_packet(50, 3))
     run.emit(CMD_READ, lsf.read_packet(0x77) | (0x0ABC_DEAD_BEEF & ((1 << 52) - 1)))
     run.emit(CMD_EXPECT, (0xFFFFFFFF << 32) | 0)
@@ -689,6 +720,7 @@ def run_config():
     kernel_rewrite(run, rng)
     held_behind_commit(run, rng)
     commit_frame_alignment(run)
+    ceiling_entries(run)
     return run
 
 
@@ -827,6 +859,65 @@ def commit_frame_alignment(run):
     run.drain()
 
 
+def ceiling_entries(run):
+    """Ceilings of 0 and 16383 with bits 51 to 14 of the words set, each written
+    over an earlier entry of the same set, ceiling words with an index over 3,
+    which change nothing, and ceilings held behind a pending COMMIT."""
+    run.drain()
+    middle = middle_ceilings(run.model, 200)
+    ceilings = [0, lsf.FIELD_MAX, middle[2], middle[3] // 2]
+    ignored = ((1 << 38) - 1) << 14
+    run.set_ceilings([1, 1, 1, 1])
+    for stream, ceiling in enumerate(ceilings):
+        run.link(lsf.ceiling_packet(stream, ceiling) | ignored)
+    for index in range(4, 64):
+        run.link(lsf.ceiling_packet(index, 1))
+    run.commit()
+    run.frame()
+    run.pixels_to(200)
+    run.line()
+    run.pixels_to(200)
+
+    # the held words belong to the set after the one that the pending COMMIT ends
+    run.link(lsf.commit_packet())
+    run.read(lsf.REG_STATUS, 0xC, 0x4)
+    run.emit(CMD_RESPONSE_WAIT)
+    second = [middle[0], middle[1] // 2, lsf.FIELD_MAX, 0]
+    held = [lsf.ceiling_packet(s, c) for s, c in enumerate(second)]
+    for word in held:
+        run.emit(CMD_LINK, word)
+    run.read(lsf.REG_STATUS, 0xC, 0x0, READ_HELD)
+    run.pixels_to(30)
+    run.frame()
+    for word in held:
+        run.model.packet(word)
+    run.pixels_to(60)
+    run.emit(CMD_RESPONSE_WAIT)
+    run.commit()
+    run.frame()
+    run.pixels_to(60)
+
+    # a ceiling word decoded in the cycle before its COMMIT, and a frame strobe
+    # in the cycle that the COMMIT is decoded or in the one before
+    for offset, stream, ceiling in ((2, 2, middle[2] // 3), (1, 1, 0)):
+        run.drain()
+        run.sync()
+        run.link(lsf.ceiling_packet(stream, ceiling))
+        run.emit(CMD_ALIGN, lsf.commit_packet())
+        run.emit(CMD_EXPECT, offset)
+        if offset >= 2:
+            run.model.packet(lsf.commit_packet())
+            run.model.frame()
+        else:
+            run.model.frame()
+            run.model.packet(lsf.commit_packet())
+        run.pixels_to(30)
+        if offset < 2:
+            run.frame()
+            run.pixels_to(30)
+    run.drain()
+
+
 def apply_tables(run, col_table, row_table, shift):
     """Commit new tables, take them at a frame, then read back the error bits."""
     run.update_tables(col_table, row_table, shift)
@@ -888,6 +979,104 @@ def out_of_range_video(run, rng):
     run.check_errors()
 
 
+# field ceilings
+
+def unbounded_words(model, count):
+    """Words F of the next pixels of each stream, before any ceiling."""
+    words = [[] for _ in range(lsf.STRIPES)]
+    for i in range(count):
+        col = min(model.col + i, lsf.STRIPE_COLUMNS - 1)
+        for stripe in range(lsf.STRIPES):
+            words[stripe].append(lsf.field(model.levels, model.col_table, model.row_table,
+                                           model.kernels, model.shift, stripe, col, model.line))
+    return words
+
+
+def middle_ceilings(model, count):
+    """For each stream, a ceiling in the middle of the next words, so that about
+    half of them lie above it."""
+    words = unbounded_words(model, count)
+    return [sorted(stream)[len(stream) // 2] for stream in words]
+
+
+def ceiling_swap(run, ceilings, before=12, after=24, stall=None):
+    """New ceilings committed, then pixels and a frame strobe right behind the last
+    one, which takes the COMMIT while the words of those pixels are in flight.
+    stall, as (pixels before the frame, delay, length), holds the streams from a
+    pulse that starts on that pixel. Returns how many of the last six words
+    before the frame differ between the two ceilings."""
+    old = list(run.model.ceilings)
+    flight = unbounded_words(run.model, before)
+    run.set_ceilings(ceilings)
+    run.commit()
+    for index in range(before):
+        if stall is not None and index == before - stall[0]:
+            run.stall_pulse(stall[1], stall[2])
+        run.pixel()
+    run.frame(in_flight=3)
+    run.pixels_to(after)
+    return sum(min(word, old[stream]) != min(word, ceilings[stream])
+               for stream in range(lsf.STRIPES) for word in flight[stream][-6:])
+
+
+def ceiling_swaps(run, rng, stalls=(None,)):
+    """Ceilings lowered under the words in flight and raised over them at frame
+    strobes, each stream its own."""
+    top = lsf.FIELD_MAX
+    for stall in stalls:
+        differ = 0
+        for step in range(5):
+            lowest = [min(stream[-6:]) for stream in unbounded_words(run.model, 12)]
+            low = [int(c * rng.uniform(0.4, 0.9)) for c in lowest]
+            choices = [low, [top] * 4, [low[0], top, low[2], low[3] // 2], low,
+                       [top, low[1], top, low[3]]]
+            differ += ceiling_swap(run, choices[step], stall=stall)
+        assert differ >= 5 * 12, differ
+        run.drain()
+
+
+def double_swap(run, first, second, stall=None):
+    """Two frame strobes that each take a COMMIT, the second within 30 cycles of
+    the first, while the words of the pixels between them are in flight. The
+    second set's ceilings and COMMIT are sent behind the first COMMIT, so they wait
+    for the first swap, and the READ behind them shows that they were decoded.
+    stall, as (delay, length), holds the streams from a pulse that starts on the
+    first frame strobe, so that words from before it are still in flight at the
+    second."""
+    run.set_ceilings(first)
+    run.commit()
+    held = [lsf.ceiling_packet(s, c) for s, c in enumerate(second) if c != first[s]]
+    for word in held + [lsf.commit_packet()]:
+        run.emit(CMD_LINK, word)
+    run.read(lsf.REG_ID, 0xFFFFFF00, ID_VALUE, READ_HELD)
+    run.pixels_to(12)
+    if stall is not None:
+        run.stall_pulse(stall[0], stall[1], PULSE_ON_FRAME)
+    run.frame(in_flight=3)
+    for word in held + [lsf.commit_packet()]:
+        run.model.packet(word)
+    run.pixels_to(2)
+    run.emit(CMD_RESPONSE_WAIT)
+    run.frame(in_flight=1, older_set=stall is not None, within=30)
+    run.pixels_to(24)
+    run.drain()
+
+
+def ceiling_below_frame(run, count=240):
+    """A ceiling under every word of the frame that takes it."""
+    probe = copy.deepcopy(run.model)
+    probe.shadow_ceilings = [lsf.FIELD_MAX] * lsf.STRIPES
+    probe.packet(lsf.commit_packet())
+    probe.frame()
+    ceilings = [max(min(stream) - 1, 0) for stream in unbounded_words(probe, count)]
+    run.set_ceilings(ceilings)
+    run.commit()
+    run.frame()
+    for _ in range(count):
+        assert run.pixel() == ceilings
+    run.drain()
+
+
 def run_reset():
     run = Run("reset", 7)
     rng = np.random.default_rng(17)
@@ -898,6 +1087,7 @@ def run_reset():
     run.check_id()
     run.load_kernels(kernels, [0, 1, 2])
     run.load_tables(col_table, row_table, 10)
+    run.set_ceilings([600, 1000, 1500, 0])
     run.load_levels(levels)
     run.commit()
     run.emit(CMD_STALL_MODE, (3 << 16) | (20 << 8) | 1)
@@ -905,14 +1095,21 @@ def run_reset():
     run.frame()
     run.pixels_to(100)
 
-    # small levels in buffer 0, which is the front buffer when reset comes
-    run.load_levels(random_levels(rng, 0, 15))
+    # small levels in buffer 0, which is the front buffer when reset comes, with
+    # full levels in zone rows 0 to 8 of four columns of each stripe, whose words
+    # saturate after the reset and so show the active ceiling's reset value
+    small = random_levels(rng, 0, 15)
+    for x in range(8, lsf.ZONE_COLUMNS, 16):
+        small[0:9, x:x + 4] = 4095
+    run.load_levels(small)
     run.commit()
     run.frame()
     run.pixels_to(100)
     run.drain()
 
-    # reset at a random cycle of traffic on the link, the strobes and the streams
+    # reset at a random cycle of traffic on the link, the strobes and the streams,
+    # with new ceilings in the shadow copy, which reset sets to 16383 as the active one
+    run.set_ceilings([7, 7, 7, 7])
     run.emit(CMD_RESET_ARM, (8 << 32) | (400 << 16) | 20)
     run.load_kernels(kernels, [0, 1, 2])
     run.load_levels(random_levels(rng))
@@ -1002,6 +1199,7 @@ def reset_in_bist(run, rng):
     kernels = random_kernels(rng, 0, 63)
     run.load_kernels(kernels, [0, 1])
     run.load_levels(random_levels(rng))
+    run.set_ceilings([1000, 5000, 0, 12000])
     run.commit()
     run.emit(CMD_LATENCY, 1)
     run.frame()

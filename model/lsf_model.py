@@ -10,6 +10,8 @@ KERNELS = 24
 POSITIONS = 64
 TAPS = 16
 FIELD_MAX = 16383
+ID_CODE = 0x4C53
+ID_VERSION = 2
 
 OP_LEVEL = 1
 OP_KERNEL = 2
@@ -185,6 +187,10 @@ def shift_packet(shift):
     return (OP_TABLE << 60) | (2 << 58) | shift
 
 
+def ceiling_packet(stream, ceiling):
+    return (OP_TABLE << 60) | (3 << 58) | (stream << 52) | ceiling
+
+
 def write_packet(address, data):
     return (OP_WRITE << 60) | (address << 52) | (data & 0xFFFFFFFF)
 
@@ -218,15 +224,18 @@ class Larch:
         self.reset()
 
     def reset(self):
-        """Reset leaves the kernels and both level buffers as they were."""
+        """Reset leaves the kernels and both level buffers as they were, and sets
+        both copies of every ceiling to 16383."""
         self.front = 0
         self.quarters = [None, None, None]
         self.shadow_columns = [(0, 0)] * ZONE_COLUMNS
         self.shadow_rows = [0] * ZONE_ROWS
         self.shadow_shift = 0
+        self.shadow_ceilings = [FIELD_MAX] * STRIPES
         self.col_table = list(self.shadow_columns)
         self.row_table = list(self.shadow_rows)
         self.shift = 0
+        self.ceilings = [FIELD_MAX] * STRIPES
         self.commit_pending = False
         self.line = 0
         self.col = 0
@@ -266,6 +275,8 @@ class Larch:
                 self.shadow_rows[index] = word & 0x3
             elif table == 2:
                 self.shadow_shift = word & 0xF
+            elif index < STRIPES:
+                self.shadow_ceilings[index] = word & FIELD_MAX
         elif opcode == OP_WRITE:
             if (word >> 52) & 0xFF == REG_ERROR:
                 self.error &= ~(word & 0xFFFFFFFF)
@@ -293,6 +304,7 @@ class Larch:
             self.col_table = list(self.shadow_columns)
             self.row_table = list(self.shadow_rows)
             self.shift = self.shadow_shift
+            self.ceilings = list(self.shadow_ceilings)
             self.commit_pending = False
             self.error |= self.table_errors()
         self.line = 0
@@ -320,8 +332,9 @@ class Larch:
         for x, y in window_zones(stripe, self.col, self.line):
             if 0 <= x < ZONE_COLUMNS and 0 <= y < ZONE_ROWS and not self.level_defined[y][x]:
                 return None
-        return field(self.levels, self.col_table, self.row_table, self.kernels, self.shift,
+        word = field(self.levels, self.col_table, self.row_table, self.kernels, self.shift,
                      stripe, self.col, self.line)
+        return min(word, self.ceilings[stripe])
 
     def table_errors(self):
         """Error bits 0 and 1 of every stripe for the active tables."""

@@ -9,10 +9,13 @@ module lsf_adder_tree
   input  logic [LANES-1:0]    blend_first,
   input  logic [LANES-1:0]    blend_second,
   input  logic [3:0]          blend_shift,
+  input  logic [FIELD_BITS-1:0] blend_ceiling,
   output logic                active,
   output logic                result_valid,
   output logic [SUM_BITS-1:0] result_sum,
-  output logic [3:0]          result_shift
+  output logic [3:0]          result_shift,
+  output logic [FIELD_BITS-1:0] result_ceiling,
+  output logic [2*FIELD_BITS+1:0] result_limit
 );
 
   localparam int DELAY = 3;
@@ -51,6 +54,7 @@ module lsf_adder_tree
   logic [LANES-1:0] mark_first [DELAY];
   logic [LANES-1:0] mark_second [DELAY];
   logic [3:0]       mark_shift [DELAY];
+  logic [FIELD_BITS-1:0] mark_ceiling [DELAY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,11 +74,13 @@ module lsf_adder_tree
     mark_first[0] <= blend_first;
     mark_second[0] <= blend_second;
     mark_shift[0] <= blend_shift;
+    mark_ceiling[0] <= blend_ceiling;
     for (int d = 1; d < DELAY; d++) begin
       mark_end[d] <= mark_end[d-1];
       mark_first[d] <= mark_first[d-1];
       mark_second[d] <= mark_second[d-1];
       mark_shift[d] <= mark_shift[d-1];
+      mark_ceiling[d] <= mark_ceiling[d-1];
     end
   end
 
@@ -105,6 +111,7 @@ module lsf_adder_tree
   logic         group_valid;
   logic         group_end;
   logic [3:0]   group_shift;
+  logic [FIELD_BITS-1:0] group_ceiling;
   logic [W-1:0] first_sum;
   logic [W-1:0] first_carry;
   logic [W-1:0] second_sum;
@@ -121,6 +128,7 @@ module lsf_adder_tree
   always_ff @(posedge clk) begin
     group_end <= mark_end[DELAY-1];
     group_shift <= mark_shift[DELAY-1];
+    group_ceiling <= mark_ceiling[DELAY-1];
     first_sum <= first_reduced[2*W-1:W];
     first_carry <= first_reduced[W-1:0];
     second_sum <= second_reduced[2*W-1:W];
@@ -143,12 +151,16 @@ module lsf_adder_tree
       result_valid <= 1'b0;
       result_sum <= '0;
       result_shift <= '0;
+      result_ceiling <= '1;
+      result_limit <= '1;
     end else begin
       result_valid <= group_valid && group_end;
       if (group_valid && group_end) begin
         accumulator <= second_total;
         result_sum <= first_total;
         result_shift <= group_shift;
+        result_ceiling <= group_ceiling;
+        result_limit <= (2*FIELD_BITS+2)'({group_ceiling, 1'b1}) << group_shift;
       end else if (group_valid) begin
         accumulator <= first_total;
       end

@@ -7,6 +7,8 @@ module lsf_field_output
   input  logic                  result_valid,
   input  logic [SUM_BITS-1:0]   result_sum,
   input  logic [3:0]            result_shift,
+  input  logic [FIELD_BITS-1:0] result_ceiling,
+  input  logic [2*FIELD_BITS+1:0] result_limit,
   output logic                  fo_valid,
   output logic [FIELD_BITS-1:0] fo_data
 );
@@ -24,6 +26,15 @@ module lsf_field_output
   assign saturate = (|shifted[SUM_BITS-1:FIELD_BITS]) || ((&shifted[FIELD_BITS-1:0]) && round_bit);
   assign field = saturate ? '1 : shifted[FIELD_BITS-1:0] + FIELD_BITS'(round_bit);
 
+  // ceiling of the pixel's table set
+  // The rounded word exceeds the ceiling C exactly when 2 * sum >= (2C + 1) << shift. The adder tree
+  // registers the right side with the sum, so the compare runs beside the shift instead of after it.
+  logic                  above;
+  logic [FIELD_BITS-1:0] bounded;
+
+  assign above = (2*FIELD_BITS+2)'({result_sum, 1'b0}) >= result_limit;
+  assign bounded = above ? result_ceiling : field;
+
   // each word is presented for one cycle, none while held
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -32,7 +43,7 @@ module lsf_field_output
     end else begin
       fo_valid <= result_valid && !hold;
       if (result_valid && !hold) begin
-        fo_data <= field;
+        fo_data <= bounded;
       end
     end
   end

@@ -14,7 +14,7 @@ module lsf_kernel_read
   input  logic [7:0]                     capture_tile_row,
   input  logic                           info_write,
   input  logic                           info_set,
-  input  logic [TAPS*LEVEL_BITS+4*WEIGHT_BITS+3:0] info,
+  input  logic [FIELD_BITS+TAPS*LEVEL_BITS+4*WEIGHT_BITS+3:0] info,
   input  logic [KERNEL_MACROS*128-1:0]   read_data,
   output logic [READ_SETS-1:0]           set_full,
   output logic [READ_SETS-1:0]           set_release,
@@ -27,7 +27,8 @@ module lsf_kernel_read
   output logic                           blend_end,
   output logic [LANES-1:0]               blend_first,
   output logic [LANES-1:0]               blend_second,
-  output logic [3:0]                     blend_shift
+  output logic [3:0]                     blend_shift,
+  output logic [FIELD_BITS-1:0]          blend_ceiling
 );
 
   // lane cycles start at multiples of the step, gcd(16, LANES)
@@ -56,6 +57,7 @@ module lsf_kernel_read
   logic [4*WEIGHT_BITS-1:0]   weight [READ_SETS];
   logic [4*WEIGHT_BITS-1:0]   inverse [READ_SETS];
   logic [3:0]                 shift [READ_SETS];
+  logic [FIELD_BITS-1:0]      ceiling [READ_SETS];
 
   // six-way field select per tap
   logic [2:0]          macro_a [TAPS];
@@ -103,6 +105,7 @@ module lsf_kernel_read
     logic [4*WEIGHT_BITS-1:0]   set_weight;
     logic [4*WEIGHT_BITS-1:0]   set_inverse;
     logic [3:0]                 set_shift;
+    logic [FIELD_BITS-1:0]      set_ceiling;
 
     assign capture_here = capture_valid && (capture_set == 1'(s));
     assign info_here = info_write && (info_set == 1'(s));
@@ -130,6 +133,7 @@ module lsf_kernel_read
           set_inverse[WEIGHT_BITS*k +: WEIGHT_BITS] <= WEIGHT_BITS'(16) - info[TAPS*LEVEL_BITS + WEIGHT_BITS*k +: WEIGHT_BITS];
         end
         set_shift <= info[TAPS*LEVEL_BITS+4*WEIGHT_BITS +: 4];
+        set_ceiling <= info[TAPS*LEVEL_BITS+4*WEIGHT_BITS+4 +: FIELD_BITS];
       end
     end
 
@@ -139,6 +143,7 @@ module lsf_kernel_read
     assign weight[s] = set_weight;
     assign inverse[s] = set_inverse;
     assign shift[s] = set_shift;
+    assign ceiling[s] = set_ceiling;
   end
 
   // lane cycle over the current pixel and the start of the next
@@ -180,6 +185,7 @@ module lsf_kernel_read
   assign blend_valid = go;
   assign blend_end = ends;
   assign blend_shift = shift[current];
+  assign blend_ceiling = ceiling[current];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

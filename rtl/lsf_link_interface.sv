@@ -102,8 +102,8 @@ module lsf_link_interface
   assign is_commit = opcode == OP_COMMIT;
 
   assign level_in_range = head_data[59:54] < 6'(PANEL_ZONE_ROWS);
-  assign table_in_range = head_data[59:58] != 2'd3
-      && !(head_data[59:58] == TABLE_ROW && head_data[57:52] >= 6'(PANEL_ZONE_ROWS));
+  assign table_in_range = !(head_data[59:58] == TABLE_ROW && head_data[57:52] >= 6'(PANEL_ZONE_ROWS))
+      && !(head_data[59:58] == TABLE_CEILING && head_data[57:52] >= 6'(STREAMS));
 
   // ordering holds
   assign held = ((is_level || is_table || is_commit) && (commit_pending || swap_busy))

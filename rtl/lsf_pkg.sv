@@ -8,6 +8,7 @@ package lsf_pkg;
   localparam int WEIGHT_BITS = 5;
   localparam int FIELD_BITS = 14;
   localparam int SUM_BITS = 24;
+  localparam int STREAMS = 4;
   localparam int TAPS = 16;
 
   // kernel read register sets, two when a lane cycle can hold taps of two pixels
@@ -43,6 +44,7 @@ package lsf_pkg;
   localparam logic [1:0] TABLE_COLUMN = 2'd0;
   localparam logic [1:0] TABLE_ROW = 2'd1;
   localparam logic [1:0] TABLE_SHIFT = 2'd2;
+  localparam logic [1:0] TABLE_CEILING = 2'd3;
 
   // register addresses
   localparam logic [7:0] REG_ID = 8'h00;
@@ -53,6 +55,6 @@ package lsf_pkg;
   localparam logic [7:0] REG_BIST_CTRL = 8'h08;
 
   localparam logic [15:0] ID_CODE = 16'h4C53;
-  localparam logic [7:0] ID_VERSION = 8'd1;
+  localparam logic [7:0] ID_VERSION = 8'd2;
 
 endpackage

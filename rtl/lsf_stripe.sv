@@ -28,7 +28,7 @@ module lsf_stripe
   output logic [SCAN_CHAINS_STRIPE-1:0] scan_out
 );
 
-  localparam int INFO_BITS = 4 + 4 * WEIGHT_BITS + TAPS * LEVEL_BITS;
+  localparam int INFO_BITS = FIELD_BITS + 4 + 4 * WEIGHT_BITS + TAPS * LEVEL_BITS;
 
   // input registers
   logic        reset_n;
@@ -150,6 +150,7 @@ module lsf_stripe
   logic [19:0] weight;
   logic [7:0]  tile_row;
   logic [3:0]  shift;
+  logic [FIELD_BITS-1:0] ceiling;
   logic        column_error;
   logic        row_error;
 
@@ -166,6 +167,7 @@ module lsf_stripe
     .weight(weight),
     .tile_row(tile_row),
     .shift(shift),
+    .ceiling(ceiling),
     .column_error(column_error),
     .row_error(row_error)
   );
@@ -219,7 +221,7 @@ module lsf_stripe
     .clk(clk),
     .rst_n(reset_n),
     .pixel_take(pixel_take),
-    .pixel_info({shift, weight, pixel_levels}),
+    .pixel_info({ceiling, shift, weight, pixel_levels}),
     .pixel_column(tile_column),
     .pixel_row(tile_row),
     .pixel_position(pixel_position),
@@ -277,6 +279,7 @@ module lsf_stripe
   logic [LANES-1:0]             blend_first;
   logic [LANES-1:0]             blend_second;
   logic [3:0]                   blend_shift;
+  logic [FIELD_BITS-1:0]        blend_ceiling;
 
   lsf_kernel_read u_kernel_read (
     .clk(clk),
@@ -305,7 +308,8 @@ module lsf_stripe
     .blend_end(blend_end),
     .blend_first(blend_first),
     .blend_second(blend_second),
-    .blend_shift(blend_shift)
+    .blend_shift(blend_shift),
+    .blend_ceiling(blend_ceiling)
   );
 
   // lane pipeline clock runs while it has work and is not held
@@ -338,6 +342,8 @@ module lsf_stripe
   logic                result_valid;
   logic [SUM_BITS-1:0] result_sum;
   logic [3:0]          result_shift;
+  logic [FIELD_BITS-1:0] result_ceiling;
+  logic [2*FIELD_BITS+1:0] result_limit;
 
   lsf_adder_tree u_adder_tree (
     .clk(lane_clk),
@@ -348,10 +354,13 @@ module lsf_stripe
     .blend_first(blend_first),
     .blend_second(blend_second),
     .blend_shift(blend_shift),
+    .blend_ceiling(blend_ceiling),
     .active(lane_active),
     .result_valid(result_valid),
     .result_sum(result_sum),
-    .result_shift(result_shift)
+    .result_shift(result_shift),
+    .result_ceiling(result_ceiling),
+    .result_limit(result_limit)
   );
 
   // field output
@@ -362,6 +371,8 @@ module lsf_stripe
     .result_valid(result_valid),
     .result_sum(result_sum),
     .result_shift(result_shift),
+    .result_ceiling(result_ceiling),
+    .result_limit(result_limit),
     .fo_valid(fo_valid),
     .fo_data(fo_data)
   );

@@ -13,6 +13,7 @@ module lsf_stripe_config
   output logic [19:0]       weight,
   output logic [7:0]        tile_row,
   output logic [3:0]        shift,
+  output logic [FIELD_BITS-1:0] ceiling,
   output logic              column_error,
   output logic              row_error
 );
@@ -38,6 +39,8 @@ module lsf_stripe_config
   logic [4:0] active_weight [COLUMNS];
   logic [1:0] active_row [ROWS];
   logic [3:0] active_shift;
+  logic [FIELD_BITS-1:0] shadow_ceiling;
+  logic [FIELD_BITS-1:0] active_ceiling;
 
   // entry n holds zone column 16S-2+n, clamped into the panel
   for (genvar n = 0; n < COLUMNS; n++) begin : g_column
@@ -96,6 +99,21 @@ module lsf_stripe_config
     end
   end
 
+  // field ceiling of this stripe's stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_ceiling <= '1;
+      active_ceiling <= '1;
+    end else begin
+      if (table_packet && (table_select == TABLE_CEILING) && (index == 6'(stripe))) begin
+        shadow_ceiling <= lv_data[FIELD_BITS-1:0];
+      end
+      if (apply) begin
+        active_ceiling <= shadow_ceiling;
+      end
+    end
+  end
+
   // lookup for the window
   for (genvar k = 0; k < 4; k++) begin : g_lookup
     logic [4:0]        column_index;
@@ -116,6 +134,7 @@ module lsf_stripe_config
   end
 
   assign shift = active_shift;
+  assign ceiling = active_ceiling;
 
   // table rules on the active copy
   logic column_bad;
@@ -165,6 +184,6 @@ module lsf_stripe_config
   end
 
   logic unused;
-  assign unused = ^{lv_data[51:13], lv_data[7:4]};
+  assign unused = ^lv_data[51:14];
 
 endmodule

@@ -41,6 +41,8 @@ module larch_lsf_tb;
   localparam logic [7:0] READ_FAULT = 8'h04;
   localparam logic [7:0] READ_HELD = 8'h08;
   localparam logic [7:0] READ_POLL = 8'h80;
+  localparam int FRAME_OLDER_SET = 16;
+  localparam int FRAME_WITHIN = 32;
 
   localparam int COMMAND_DEPTH = 1 << 16;
   localparam int LATENCY_LIMIT = 20;
@@ -178,6 +180,9 @@ module larch_lsf_tb;
 
   bit frame_pending = 1'b0;
   bit frame_taken = 1'b0;
+  logic [63:0] frame_argument = '0;
+  int pixels_before_frame = 0;
+  int last_frame_cycle = -1;
   bit line_pending = 1'b0;
   bit pixel_pending = 1'b0;
   logic [63:0] pixel_payload = '0;
@@ -211,6 +216,7 @@ module larch_lsf_tb;
 
   logic [3:0] valid_d1 = '0;
   logic [13:0] data_d1 [4] = '{14'd0, 14'd0, 14'd0, 14'd0};
+  logic [13:0] last_word [4] = '{14'd0, 14'd0, 14'd0, 14'd0};
 
   bit measure_armed = 1'b0;
   bit measure_on = 1'b0;
@@ -391,6 +397,28 @@ module larch_lsf_tb;
       check_fault_flags(data);
   endfunction
 
+  // A case can ask that words be in flight on every stream when a frame strobe
+  // transfers, that one of them belong to a pixel strobed before the previous
+  // frame strobe, so that the pipeline holds words of three table sets, and that
+  // the frame strobe follow the previous one within a number of cycles.
+  function automatic void check_in_flight();
+    int needed;
+    int gap_limit;
+    needed = int'(frame_argument[15:0]);
+    gap_limit = int'(frame_argument[FRAME_WITHIN +: 16]);
+    if (gap_limit > 0 && cycle - last_frame_cycle > gap_limit)
+      fail($sformatf("frame strobe %0d cycles after the previous one, the case needs %0d at most",
+                     cycle - last_frame_cycle, gap_limit));
+    for (int s = 0; s < 4; s++) begin
+      if (stream_queue[s].size() < needed)
+        fail($sformatf("stream %0d: %0d words in flight at the frame strobe, the case needs %0d", s,
+                       stream_queue[s].size(), needed));
+      if (frame_argument[FRAME_OLDER_SET] &&
+          (stream_queue[s].size() == 0 || stream_queue[s][0].pixel >= pixels_before_frame))
+        fail($sformatf("stream %0d: no word from before the previous frame strobe in flight", s));
+    end
+  endfunction
+
   // a field word that transferred on one stream
   function automatic void take_word(int stream, logic [13:0] data);
     expected_word_t expected;
@@ -493,6 +521,12 @@ module larch_lsf_tb;
         fail("strobe taken during reset");
       if (st_frame) begin
         frame_pending = 1'b0;
+        check_in_flight();
+        pixels_before_frame = pixels_sent;
+        last_frame_cycle = cycle;
+        if (verbose)
+          $display("frame strobe at cycle %0d, %0d words in flight on stream 0", cycle,
+                   stream_queue[0].size());
         if (align_frame_pending) begin
           align_frame_pending = 1'b0;
           align_frame_cycle = cycle;
@@ -562,6 +596,14 @@ module larch_lsf_tb;
       end
       if (fs_valid[s] && in_reset && cycle >= reset_fall_cycle + 3)
         fail($sformatf("stream %0d valid during reset", s));
+
+      // an idle stream shows its last word, 0 after reset
+      if (!fs_valid[s] && !in_reset && data != last_word[s])
+        word_fail($sformatf("stream %0d idle: data %0d, last word %0d", s, data, last_word[s]));
+      if (in_reset)
+        last_word[s] = '0;
+      else if (fs_valid[s])
+        last_word[s] = data;
     end
 
     // stall hold figure, over stalls that meet four busy streams
@@ -657,7 +699,10 @@ module larch_lsf_tb;
         return 1'b0;
     end
     case (code)
-      CMD_FRAME: frame_pending = 1'b1;
+      CMD_FRAME: begin
+        frame_pending = 1'b1;
+        frame_argument = argument;
+      end
       CMD_LINE: line_pending = 1'b1;
       default: begin
         pixel_pending = 1'b1;
@@ -783,6 +828,7 @@ module larch_lsf_tb;
         end
         if (align_step == frame_at) begin
           frame_pending = 1'b1;
+          frame_argument = '0;
           align_frame_pending = 1'b1;
         end
         if (align_step >= link_at && align_step >= frame_at) begin

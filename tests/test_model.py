@@ -157,6 +157,7 @@ def test_packets():
     assert lsf.column_entry_packet(63, 4, 16) == (3 << 60) | (63 << 52) | (16 << 8) | 4
     assert lsf.row_entry_packet(35, 3) == (3 << 60) | (1 << 58) | (35 << 52) | 3
     assert lsf.shift_packet(9) == (3 << 60) | (2 << 58) | 9
+    assert lsf.ceiling_packet(3, 16383) == (3 << 60) | (3 << 58) | (3 << 52) | 16383
     assert lsf.write_packet(0x08, 1) == (4 << 60) | (0x08 << 52) | 1
     assert lsf.read_packet(0x03) == (5 << 60) | (0x03 << 52)
     assert lsf.commit_packet() == 6 << 60
@@ -279,3 +280,80 @@ def test_kernel_quarters_shared():
     assert list(model.kernels[4][9]) == second[0:4] + first[4:16]
     model.packet(lsf.kernel_packet(4, 9, 3, [7, 7, 7, 7]))
     assert list(model.kernels[4][9]) == second[0:4] + [0, 0, 0, 0] + first[8:12] + [7, 7, 7, 7]
+
+
+def write_levels(model, levels):
+    for y in range(lsf.ZONE_ROWS):
+        for g in range(16):
+            model.packet(lsf.level_packet(y, g, levels[y][4 * g:4 * g + 4]))
+
+
+def loaded_model(rng, shift):
+    """Kernels, and the same levels in both buffers, so that every commit keeps them."""
+    model = lsf.Larch()
+    kernels = rng.integers(0, 256, size=(lsf.KERNELS, lsf.POSITIONS, lsf.TAPS))
+    for k in range(lsf.KERNELS):
+        for p in range(lsf.POSITIONS):
+            for word in lsf.kernel_word_packets(k, p, kernels[k][p]):
+                model.packet(word)
+    levels = rng.integers(0, 4096, size=(lsf.ZONE_ROWS, lsf.ZONE_COLUMNS))
+    write_levels(model, levels)
+    model.packet(lsf.commit_packet())
+    model.frame()
+    write_levels(model, levels)
+    model.packet(lsf.shift_packet(shift))
+    return model, kernels, levels
+
+
+def test_ceiling():
+    rng = np.random.default_rng(7)
+    model, kernels, levels = loaded_model(rng, 10)
+    columns, rows = zero_tables()
+    assert model.shadow_ceilings == [16383] * 4 and model.ceilings == [16383] * 4
+    model.packet(lsf.commit_packet())
+    model.frame()
+    free = [lsf.field(levels, columns, rows, kernels, 10, s, 0, 0) for s in range(4)]
+    assert model.pixel() == free
+    assert min(free) > 100
+
+    # a ceiling is shadowed until a frame takes a commit, and each stream has its own
+    ceilings = [free[0] - 1, free[1], 100, 0]
+    for stream, ceiling in enumerate(ceilings):
+        model.packet(lsf.ceiling_packet(stream, ceiling))
+    model.frame()
+    assert model.pixel() == [lsf.field(levels, columns, rows, kernels, 10, s, 1, 0)
+                             for s in range(4)]
+    model.packet(lsf.commit_packet())
+    model.frame()
+    assert model.pixel() == [min(free[s], ceilings[s]) for s in range(4)]
+
+    # an index over 3 is discarded, and bits 51 to 14 are ignored
+    for index in range(4, 64):
+        model.packet(lsf.ceiling_packet(index, 1))
+    model.packet(lsf.ceiling_packet(2, 200) | (0x3FFFFFFFFF << 14))
+    model.packet(lsf.commit_packet())
+    model.frame()
+    assert model.ceilings == [free[0] - 1, free[1], 200, 0]
+
+    # reset sets both copies to 16383
+    model.packet(lsf.ceiling_packet(1, 5))
+    model.reset()
+    assert model.shadow_ceilings == [16383] * 4 and model.ceilings == [16383] * 4
+    model.packet(lsf.commit_packet())
+    model.frame()
+    assert model.ceilings == [16383] * 4
+
+
+def test_ceiling_at_saturation():
+    rng = np.random.default_rng(8)
+    model, kernels, levels = loaded_model(rng, 0)
+
+    # with the cleared tables and shift 0, words saturate and the reset ceiling leaves them
+    model.packet(lsf.commit_packet())
+    model.frame()
+    assert model.pixel() == [16383] * 4
+    model.packet(lsf.ceiling_packet(0, 16383))
+    model.packet(lsf.ceiling_packet(1, 16382))
+    model.packet(lsf.commit_packet())
+    model.frame()
+    assert model.pixel()[:2] == [16383, 16382]
