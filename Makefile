@@ -12,7 +12,7 @@ export LSF_TOP_RTL ?= $(addprefix $(LSF_ROOT)/,$(RTL_FILES))
 # ORFS's asap7 platform sets DONT_USE_CELLS itself, so the list is given on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# orfs LEVEL TARGETS
+# orfs LEVEL TARGETS, with the extra ORFS arguments of ORFS_ARGS_LEVEL, which only a release build sets
 define orfs
 	mkdir -p $(LSF_BUILD)/$(1)
 	test -f $(LSF_BUILD)/$(1)/floorplan.mk || echo "# written by scripts/floorplan.py after synthesis" > $(LSF_BUILD)/$(1)/floorplan.mk
@@ -24,6 +24,7 @@ define orfs
 	  OBJECTS_DIR=$(LSF_BUILD)/$(1)/objects \
 	  NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS="$(DONT_USE)" \
+	  $(ORFS_ARGS_$(1)) \
 	  $(2)
 endef
 
@@ -65,10 +66,15 @@ $(STRIPE_ECO): $(STRIPE)/results/5_route.odb flow/lsf_stripe/eco.tcl
 stripe-gds: stripe-eco
 	$(call orfs,lsf_stripe,finish)
 
+# The layouts that the views are written from. Release 1.2 is the ECO on the databases of release 1.1
+# (mk/eco.mk); the build of release 1.1 (mk/release.mk) sets these to the full flow.
+STRIPE_LAYOUT ?= stripe-ceiling
+TOP_LAYOUT ?= top-ceiling
+
 # Hand-off views of the routed stripe (mk/views.mk). The project's flat timing reads one SPEF of the
 # stripe at every corner, which is the slow corner's.
 STRIPE_VIEWS ?= $(STRIPE)/views
-stripe-views: stripe-gds
+stripe-views: $(STRIPE_LAYOUT)
 	$(MAKE) stripe-view-files
 	cp $(STRIPE_VIEWS)/lsf_stripe_slow.spef $(STRIPE_VIEWS)/lsf_stripe.spef
 
@@ -120,11 +126,11 @@ top-gds: top-route
 
 # pictures of the routed levels for the run records; LAYOUT_HEATMAPS=1 adds density and congestion
 LAYOUT_HEATMAPS ?= 0
-layout_picture = LAYOUT_ODB=$(1) LAYOUT_PNG=$(2) LAYOUT_HEATMAPS=$(LAYOUT_HEATMAPS) \
+layout_picture = LAYOUT_ODB=$(1) LAYOUT_PNG=$(2) LAYOUT_HEATMAPS=$(LAYOUT_HEATMAPS) LAYOUT_MARKED=$(3) \
 	xvfb-run -a openroad -gui -no_splash $(LSF_ROOT)/scripts/layout_image.tcl
 
 pictures:
-	$(call layout_picture,$(STRIPE)/results/6_final.odb,runs/stripe_routed.png)
+	$(call layout_picture,$(STRIPE)/results/6_final.odb,runs/stripe_routed.png,$(STRIPE)/results/eco_cells.txt)
 	$(call layout_picture,$(TOP)/results/6_final.odb,runs/top_routed.png)
 
 # the test command: the model's unit tests, then the bench on the RTL through sign-off at both levels
@@ -140,3 +146,5 @@ clean-flow:
 -include mk/checks.mk
 -include mk/signoff.mk
 -include mk/views.mk
+-include mk/release.mk
+-include mk/eco.mk

@@ -376,11 +376,55 @@ shift models are its core-clock models moved by the scan clock's longer path
 to the clock mux, about 26 ps at SS and 20 ps at FF. In them, ``tst_si``
 needs -438 to -114 ps of setup and 174 to 477 ps of hold at SS, and
 ``tst_so`` follows ``scan_clk`` by 778 to 1,130 ps at SS and 461 to 686 ps at
-FF without load (run ``signoff_3``). The timing-model writer gives the
-core-clock model's clock tree path as 584 ps at least and 403 ps at most at
-SS, the maximum ending at the stripes' ``clk`` pins without the stripes' own
-trees. The insertion delay to the registers is the one that the Clock trees
-section of the specification gives.
+FF without load (run ``signoff_3``).
+
+The top's models are written from the flat design of both levels, the top's
+netlist and SPEF with the stripe's netlist and SPEF under each of its four
+instances, as the project's flat timing reads them. The clock pin of each
+model therefore carries the clock's path through the spine's and the
+stripes' trees to every register and macro of both levels. Its
+``min_clock_tree_path`` arc is the earliest arrival of each edge of the clock
+after the pin, and its ``max_clock_tree_path`` arc the latest. Like every
+other arc of the models, both hold for an ideal edge at the pin and carry no
+on-chip variation.
+
+.. list-table:: Clock tree path of the top's models, rising and falling edge,
+   written from the final databases of run ``signoff_3``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - arc (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, min
+     - 583.7 / 643.7
+     - 436.1 / 460.6
+     - 350.6 / 360.7
+   * - ``clk``, max
+     - 732.5 / 805.7
+     - 546.8 / 581.2
+     - 442.8 / 458.3
+   * - ``scan_clk`` (shift models), min
+     - 608.9 / 673.2
+     - 457.6 / 485.2
+     - 369.7 / 382.7
+   * - ``scan_clk`` (shift models), max
+     - 759.6 / 836.9
+     - 569.6 / 607.3
+     - 462.8 / 481.5
+
+``make views-check`` holds the rising edge's minimum and maximum at each
+corner within 0.5 ps of the earliest and latest arrival at the 22,181
+register and macro clock pins of both levels, found as the clock report
+finds them and timed with the models' own constraints, and all four figures
+within 0.5 ps of the clock latency that the timer reports for the same flat
+design. The clock report's figures in the section on clocks and resets are
+later (638.3 to 775.3 ps at SS), because the report gives the late arrival
+at every register with the sign-off constraints, which drive ``clk`` from a
+BUFx4 cell and add 5% to every delay of a late path. An SoC that balances
+its clock against the models adds its own driver's delay at the pin and its
+own derates.
 
 Estimates
 ---------

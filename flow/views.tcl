@@ -28,10 +28,11 @@ if {$timing eq "func"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $views/${design}_$corner.spef
 }
-read_spef $views/${design}_$corner.spef
-
-# timing view
-source $::env(LSF_VIEW_SDC)
-set_propagated_clock [all_clocks]
-report_checks -path_delay min_max -format end
-write_timing_model -library_name ${library}_$corner $views/${library}_$corner.lib
+# timing view, unless the level's views are written from the flat design (flow/views_flat.tcl)
+if {$::env(LSF_VIEW_FLAT) eq "0"} {
+  read_spef $views/${design}_$corner.spef
+  source $::env(LSF_VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  report_checks -path_delay min_max -format end
+  write_timing_model -library_name ${library}_$corner $views/${library}_$corner.lib
+}

@@ -49,7 +49,8 @@ vt-share:
 # sign-off runs beside the top's flow, and the own checks beside the top's sign-off, which needs the
 # stripe's. A failed step does not stop the others, so that one run reports every miss.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := views-check flat-timing memory-paths clock-report scan-check four-state vt-share bist-demo
+SIGNOFF_CHECKS := release-1.1-check views-check stripe-lef-kept flat-timing memory-paths clock-report clock-tree-kept scan-check \
+	four-state vt-share bist-demo
 signoff:
 	@mkdir -p build/signoff; status=0; failed=""; \
 	fail() { status=1; failed="$$failed $$1"; }; \

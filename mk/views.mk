@@ -11,6 +11,12 @@ VIEW_TIMINGS_lsf_stripe := func
 VIEW_TIMINGS_larch_lsf := func shift
 view_sdc = $(LSF_ROOT)/flow/$(1)/views$(if $(filter-out func,$(2)),_$(2)).sdc
 
+# The top's timing views are written from the flat design of both levels (flow/views_flat.tcl), so
+# that their clock tree path ends at the stripes' registers and the ports that meet a stripe are timed
+# to its registers. The top's openroad sessions write the abstract and SPEF alone.
+VIEW_FLAT_lsf_stripe := 0
+VIEW_FLAT_larch_lsf := 1
+
 # the databases that the views are written from, and the views; point them at copies for development
 STRIPE_VIEW_RESULTS ?= $(STRIPE)/results
 TOP_VIEW_RESULTS ?= $(TOP)/results
@@ -26,11 +32,20 @@ view_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LSF_
 	run RUN_SCRIPT=$(LSF_ROOT)/$(2) RUN_LOG_NAME_STEM=$(6) \
 	LSF_VIEW_RESULTS=$(abspath $(3)) LSF_VIEWS=$(abspath $(4)) $(7)
 
+# One sta session on the flat design of the top: script $(1) on the database in $(2), with the views in
+# $(3), its log in $(4)/$(5).log and the settings $(6). The stripe's views are those that the top's
+# flow reads.
+flat_view_session = mkdir -p $(4) && env LSF_ROOT=$(LSF_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	LSF_VIEW_RESULTS=$(abspath $(2)) LSF_VIEWS=$(abspath $(3)) LSF_STRIPE_VIEWS=$(abspath $(LSF_STRIPE_VIEWS)) $(6) \
+	sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(LSF_ROOT)/$(1) > $(abspath $(4))/$(5).log 2>&1
+
 # every view of level $(1) from the database in $(2) into $(3): one session a corner and timing mode,
 # the func mode first since it writes the SPEF that the others read, then one session a mode
+view_log = views_$(if $(filter-out func,$(1)),$(1)_)$(2)
 define write_views
 	rm -rf $(3)
-	$(foreach timing,$(VIEW_TIMINGS_$(1)),$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(1),flow/views.tcl,$(2),$(3),$(3)/logs,views_$(if $(filter-out func,$(timing)),$(timing)_)$(corner),LSF_VIEW_CORNER=$(corner) LSF_VIEW_TIMING=$(timing) LSF_VIEW_SDC=$(call view_sdc,$(1),$(timing))) &&)) true
+	$(foreach timing,$(if $(filter 1,$(VIEW_FLAT_$(1))),func,$(VIEW_TIMINGS_$(1))),$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(1),flow/views.tcl,$(2),$(3),$(3)/logs,$(call view_log,$(timing),$(corner)),LSF_VIEW_CORNER=$(corner) LSF_VIEW_TIMING=$(timing) LSF_VIEW_SDC=$(call view_sdc,$(1),$(timing)) LSF_VIEW_FLAT=$(VIEW_FLAT_$(1))) &&)) true
+	$(if $(filter 1,$(VIEW_FLAT_$(1))),$(foreach timing,$(VIEW_TIMINGS_$(1)),$(foreach corner,$(VIEW_CORNERS),$(call flat_view_session,flow/views_flat.tcl,$(2),$(3),$(3)/logs,$(call view_log,$(timing),$(corner))_flat,DESIGN_NAME=$(1) LSF_VIEW_CORNER=$(corner) LSF_VIEW_TIMING=$(timing) LSF_VIEW_SDC=$(call view_sdc,$(1),$(timing))) &&)) true)
 	$(foreach mode,$(VIEW_MODES),$(call view_session,$(1),flow/view_constraints.tcl,$(2),$(3),$(3)/logs,constraints_$(mode),LSF_VIEW_MODE=$(mode)) &&) true
 	cp $(2)/6_final.v $(3)/$(1).v
 	cp $(2)/6_final.gds $(3)/$(1).gds
@@ -47,7 +62,7 @@ view_files = $(1).lef $(1).gds $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(co
 stripe-view-files:
 	$(call write_views,lsf_stripe,$(STRIPE_VIEW_RESULTS),$(STRIPE_VIEWS))
 
-top-views: top-gds
+top-views: $(TOP_LAYOUT)
 	$(MAKE) top-view-files
 
 top-view-files:
@@ -68,17 +83,21 @@ define check_views
 	rm -rf $(4)
 	mkdir -p $(4)
 	-for corner in $(VIEWS_CHECK_CORNERS); do \
-		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$$corner,LSF_VIEW_CORNER=$$corner LSF_VIEW_SDC=$(call view_sdc,$(1),func) LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
+		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$$corner,LSF_VIEW_CORNER=$$corner LSF_VIEW_SDC=$(call view_sdc,$(1),func) LSF_CHECK_WORK=$(abspath $(4)) LSF_VIEW_FLAT=$(VIEW_FLAT_$(1))) > /dev/null; \
 	done
-	-$(if $(filter liberty,$(VIEWS_CHECK_PARTS)),$(foreach timing,$(filter-out func,$(or $(VIEWS_CHECK_TIMINGS),$(VIEW_TIMINGS_$(1)))),for corner in $(VIEWS_CHECK_CORNERS); do \
-		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$(timing)_$$corner,LSF_VIEW_CORNER=$$corner LSF_VIEW_TIMING=$(timing) LSF_VIEW_SDC=$(call view_sdc,$(1),$(timing)) LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
-	done;))
+	-$(if $(filter liberty,$(VIEWS_CHECK_PARTS)),$(if $(filter 1,$(VIEW_FLAT_$(1))),\
+	$(foreach timing,$(or $(VIEWS_CHECK_TIMINGS),$(VIEW_TIMINGS_$(1))),for corner in $(VIEWS_CHECK_CORNERS); do \
+		$(call flat_view_session,scripts/views_check.tcl,$(2),$(3),$(4),check_flat_$(timing)_$$corner,DESIGN_NAME=$(1) LSF_VIEW_CORNER=$$corner LSF_VIEW_TIMING=$(timing) LSF_VIEW_SDC=$(call view_sdc,$(1),$(timing)) LSF_CHECK_WORK=$(abspath $(4)) LSF_CHECK_FLAT=1); \
+	done;),\
+	$(foreach timing,$(filter-out func,$(or $(VIEWS_CHECK_TIMINGS),$(VIEW_TIMINGS_$(1)))),for corner in $(VIEWS_CHECK_CORNERS); do \
+		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$(timing)_$$corner,LSF_VIEW_CORNER=$$corner LSF_VIEW_TIMING=$(timing) LSF_VIEW_SDC=$(call view_sdc,$(1),$(timing)) LSF_CHECK_WORK=$(abspath $(4)) LSF_VIEW_FLAT=0) > /dev/null; \
+	done;)))
 	-$(if $(filter sdc,$(VIEWS_CHECK_PARTS)),for mode in $(VIEWS_CHECK_MODES); do for source in signoff handoff; do \
 		$(call view_session,$(1),scripts/views_check.tcl,$(2),$(3),$(4),check_$${mode}_$$source,LSF_VIEW_MODE=$$mode LSF_CHECK_SOURCE=$$source LSF_CHECK_WORK=$(abspath $(4))) > /dev/null; \
 	done; done)
 	$(PYTHON) scripts/views_check.py --level $(1) --views $(3) --results $(2) --work $(4) \
 		--parts $(VIEWS_CHECK_PARTS) --corners $(VIEWS_CHECK_CORNERS) --modes $(VIEWS_CHECK_MODES) \
-		--timings $(or $(VIEWS_CHECK_TIMINGS),$(VIEW_TIMINGS_$(1)))
+		--timings $(or $(VIEWS_CHECK_TIMINGS),$(VIEW_TIMINGS_$(1))) $(if $(filter 1,$(VIEW_FLAT_$(1))),--flat)
 endef
 
 views-check:
@@ -129,16 +148,30 @@ views-check-damaged:
 	$(call views_damaged_folder,liberty_clock,larch_lsf_slow.lib)
 	(cat flow/larch_lsf/views.sdc; echo "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]") \
 		> $(VIEWS_DAMAGED)/liberty_clock/views.sdc
-	$(call view_session,larch_lsf,flow/views.tcl,$(TOP_VIEW_RESULTS),$(VIEWS_DAMAGED)/liberty_clock/written,$(VIEWS_DAMAGED)/liberty_clock/written,views_slow,LSF_VIEW_CORNER=slow LSF_VIEW_SDC=$(abspath $(VIEWS_DAMAGED))/liberty_clock/views.sdc) > /dev/null
+	mkdir -p $(VIEWS_DAMAGED)/liberty_clock/written
+	ln -s $(abspath $(TOP_VIEWS))/larch_lsf_slow.spef $(abspath $(TOP_VIEWS))/larch_lsf.lef $(VIEWS_DAMAGED)/liberty_clock/written/
+	$(call flat_view_session,flow/views_flat.tcl,$(TOP_VIEW_RESULTS),$(VIEWS_DAMAGED)/liberty_clock/written,$(VIEWS_DAMAGED)/liberty_clock/written,views_slow_flat,DESIGN_NAME=larch_lsf LSF_VIEW_CORNER=slow LSF_VIEW_SDC=$(abspath $(VIEWS_DAMAGED))/liberty_clock/views.sdc)
 	cp $(VIEWS_DAMAGED)/liberty_clock/written/larch_lsf_slow.lib $(VIEWS_DAMAGED)/liberty_clock/larch_lsf_slow.lib
 	$(call views_damaged_check,liberty_clock,lef liberty,typical slow)
 	@echo "== a slow shift view written with the func views' SDC"
 	$(call views_damaged_folder,liberty_shift,larch_lsf_shift_slow.lib)
 	mkdir -p $(VIEWS_DAMAGED)/liberty_shift/written
-	ln -s $(abspath $(TOP_VIEWS))/larch_lsf_slow.spef $(VIEWS_DAMAGED)/liberty_shift/written/larch_lsf_slow.spef
-	$(call view_session,larch_lsf,flow/views.tcl,$(TOP_VIEW_RESULTS),$(VIEWS_DAMAGED)/liberty_shift/written,$(VIEWS_DAMAGED)/liberty_shift/written,views_shift_slow,LSF_VIEW_CORNER=slow LSF_VIEW_TIMING=shift LSF_VIEW_SDC=$(call view_sdc,larch_lsf,func)) > /dev/null
+	ln -s $(abspath $(TOP_VIEWS))/larch_lsf_slow.spef $(abspath $(TOP_VIEWS))/larch_lsf.lef $(VIEWS_DAMAGED)/liberty_shift/written/
+	$(call flat_view_session,flow/views_flat.tcl,$(TOP_VIEW_RESULTS),$(VIEWS_DAMAGED)/liberty_shift/written,$(VIEWS_DAMAGED)/liberty_shift/written,views_shift_slow_flat,DESIGN_NAME=larch_lsf LSF_VIEW_CORNER=slow LSF_VIEW_TIMING=shift LSF_VIEW_SDC=$(call view_sdc,larch_lsf,func))
 	cp $(VIEWS_DAMAGED)/liberty_shift/written/larch_lsf_shift_slow.lib $(VIEWS_DAMAGED)/liberty_shift/larch_lsf_shift_slow.lib
 	$(call views_damaged_check,liberty_shift,lef liberty,typical slow,shift)
+	@echo "== a slow view written with the stripes as black boxes, its clock tree path ending at their clk pins"
+	$(call views_damaged_folder,liberty_black_box,larch_lsf_slow.lib)
+	$(call view_session,larch_lsf,flow/views.tcl,$(TOP_VIEW_RESULTS),$(VIEWS_DAMAGED)/liberty_black_box/written,$(VIEWS_DAMAGED)/liberty_black_box/written,views_slow,LSF_VIEW_CORNER=slow LSF_VIEW_SDC=$(call view_sdc,larch_lsf,func) LSF_VIEW_FLAT=0) > /dev/null
+	cp $(VIEWS_DAMAGED)/liberty_black_box/written/larch_lsf_slow.lib $(VIEWS_DAMAGED)/liberty_black_box/larch_lsf_slow.lib
+	$(call views_damaged_check,liberty_black_box,lef liberty,typical slow)
+	@echo "== a slow view with its longest clock tree path 2% longer"
+	$(call views_damaged_folder,liberty_tree,larch_lsf_slow.lib)
+	awk '/timing_type : max_clock_tree_path;/ { tree = 1 } tree && /values\("/ { split($$0, part, "\""); \
+		sub(/"[^"]*"/, sprintf("\"%.5f\"", part[2] * 1.02)) } /^      }$$/ { tree = 0 } { print }' \
+		$(TOP_VIEWS)/larch_lsf_slow.lib > $(VIEWS_DAMAGED)/liberty_tree/larch_lsf_slow.lib
+	! cmp -s $(TOP_VIEWS)/larch_lsf_slow.lib $(VIEWS_DAMAGED)/liberty_tree/larch_lsf_slow.lib
+	$(call views_damaged_check,liberty_tree,lef liberty,typical slow)
 	@echo "== the hand-off SDC of func with the level link's input budget at 350 ps"
 	$(call views_damaged_folder,sdc,larch_lsf_func.sdc)
 	sed 's/-max 450 \[get_ports {lk_valid lk_data\[\*\]}\]/-max 350 [get_ports {lk_valid lk_data[*]}]/' \

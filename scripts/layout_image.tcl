@@ -17,6 +17,20 @@ set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box 
 set resolution [expr {[lindex $area 2] / 700.0}]
 save_image -area $area -resolution $resolution $::env(LAYOUT_PNG)
 
+# The cells that an ECO added, listed one name a line, in a picture of their own without wires.
+if {[info exists ::env(LAYOUT_MARKED)] && $::env(LAYOUT_MARKED) ne ""} {
+  set listing [open $::env(LAYOUT_MARKED)]
+  set block [ord::get_db_block]
+  foreach name [split [string trim [read $listing]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { gui::highlight_inst $name 0 }
+  }
+  close $listing
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  save_image -area $area -resolution $resolution [file rootname $::env(LAYOUT_PNG)]_eco_cells.png
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+}
+
 if {[info exists ::env(LAYOUT_HEATMAPS)] && $::env(LAYOUT_HEATMAPS)} {
   set base [file rootname $::env(LAYOUT_PNG)]
 

@@ -1,7 +1,7 @@
 """Hold a level's hand-off views against its final layout and its timing: the abstract, netlist, GDS
 and SPEF against the database, each corner's Liberty views (the core clock's, and at the top the scan
-clock's) against the layout's own timing at that corner, and each mode's hand-off SDC against the
-mode's constraints as sign-off reads them."""
+clock's) against the layout's own timing at that corner, at the top the flat timing of both levels,
+and each mode's hand-off SDC against the mode's constraints as sign-off reads them."""
 
 import argparse
 import hashlib
@@ -422,25 +422,73 @@ def check_liberty(check, args, design, corner, lef_pins, timing):
                 compared.append((abs(model - layout), name, kind, edge, model, layout))
                 if abs(model - layout) > TOLERANCE_PS:
                     wrong.append(f"{name} {kind} {edge}: {model:.2f} ps in the view, {layout:.2f} ps in the layout")
-    latency = read_clock_latency(args.work / f"{prefix}{corner}_latency.txt")
+    tree_arcs = sum(1 for name in clock_pins for arc in pins[name]["groups"] if arc["type"] == "timing"
+                    and arc["attrs"].get("timing_type") in ("min_clock_tree_path", "max_clock_tree_path"))
+    left_out -= tree_arcs
+    worst = max(compared) if compared else None
+    figure = f"worst {worst[0]:.4f} ps ({worst[1]} {worst[2]} {worst[3]})" if worst else "nothing compared"
+    check.result(f"{label} timing", not wrong and bool(compared),
+                 f"{len(compared)} arcs against the layout's timing at {corner} within {TOLERANCE_PS} ps, {figure}, "
+                 f"{len(wrong)} differ; {left_out} arcs not compared, {tree_arcs} clock tree arcs below", wrong)
+    check_clock_tree(check, args, label, prefix, corner, pins, clock_pins)
+
+
+def read_clock_sinks(path):
+    """(count, {side: (ps, pin)}) of the rising edge's earliest and latest arrival at the register and macro
+    clock pins, written by the flat session of scripts/views_check.tcl."""
+    count = None
+    sides = {}
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        if fields[0] == "sinks":
+            count = int(fields[1])
+        elif fields[0] in ("min", "max") and len(fields) == 3:
+            sides[fields[0]] = (float(fields[1]), fields[2])
+    if not count or len(sides) != 2:
+        raise ValueError(f"{path} gives no clock pins or not both of the earliest and latest arrival")
+    return count, sides
+
+
+def check_clock_tree(check, args, label, prefix, corner, pins, clock_pins):
+    """The clock pin's shortest and longest clock tree path, rising and falling, against the network latency
+    of the layout's clock. At a level written flat, the rising edge's paths are also held to the earliest
+    and latest arrival at every register and macro clock pin of both levels."""
+    wrong = []
+    model = {}
     for name in clock_pins:
         for arc in pins[name]["groups"]:
             kind = arc["attrs"].get("timing_type")
             if arc["type"] != "timing" or kind not in ("min_clock_tree_path", "max_clock_tree_path"):
                 continue
-            left_out -= 1
             for edge in ("rise", "fall"):
                 table = arc_table(arc, f"cell_{edge}")
-                model = table_value(table, 0)
-                layout = latency[(edge, kind[:3])]
-                compared.append((abs(model - layout), name, kind, edge, model, layout))
-                if abs(model - layout) > TOLERANCE_PS:
-                    wrong.append(f"{name} {kind} {edge}: {model:.2f} ps in the view, {layout:.2f} ps in the layout")
-    worst = max(compared) if compared else None
-    figure = f"worst {worst[0]:.4f} ps ({worst[1]} {worst[2]} {worst[3]})" if worst else "nothing compared"
-    check.result(f"{label} timing", not wrong and bool(compared),
-                 f"{len(compared)} arcs against the layout's timing at {corner} within {TOLERANCE_PS} ps, {figure}, "
-                 f"{len(wrong)} differ; {left_out} arcs not compared", wrong)
+                if table is None:
+                    wrong.append(f"{name} {kind}: no cell_{edge} table")
+                elif (edge, kind[:3]) in model:
+                    wrong.append(f"{name} {kind}: a second {edge} arc")
+                else:
+                    model[(edge, kind[:3])] = table_value(table, 0)
+    if len(clock_pins) != 1 or len(model) != 4:
+        check.result(f"{label} clock tree", False, f"{len(model)} of the 4 clock tree path figures on the clock "
+                     f"pins {sorted(clock_pins)}, one clock pin with a min and a max path expected", wrong)
+        return
+    latency = read_clock_latency(args.work / f"{prefix}{corner}_latency.txt")
+    for key, value in sorted(model.items()):
+        if abs(value - latency[key]) > TOLERANCE_PS:
+            wrong.append(f"{key[1]} {key[0]}: {value:.2f} ps in the view, network latency {latency[key]:.2f} ps "
+                         "in the layout")
+    figure = (f"min {model[('rise', 'min')]:.1f} / {model[('fall', 'min')]:.1f} ps and max "
+              f"{model[('rise', 'max')]:.1f} / {model[('fall', 'max')]:.1f} ps rising / falling")
+    if args.flat:
+        count, sinks = read_clock_sinks(args.work / f"{prefix}{corner}_clock.tsv")
+        for side in ("min", "max"):
+            arrival, pin = sinks[side]
+            if abs(model[("rise", side)] - arrival) > TOLERANCE_PS:
+                wrong.append(f"{side} rise: {model[('rise', side)]:.2f} ps in the view, {arrival:.2f} ps at {pin}")
+        figure += (f"; the rising edge reaches the {count} register and macro clock pins of both levels from "
+                   f"{sinks['min'][0]:.1f} ps ({sinks['min'][1]}) to {sinks['max'][0]:.1f} ps ({sinks['max'][1]})")
+    check.result(f"{label} clock tree", not wrong,
+                 f"{clock_pins[0]}: {figure}, within {TOLERANCE_PS} ps; {len(wrong)} differ", wrong)
 
 
 # sdc
@@ -483,6 +531,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "bist", "shift"])
     parser.add_argument("--timings", nargs="+", default=["func"], help="the modes that the Liberty views are written in")
+    parser.add_argument("--flat", action="store_true",
+                        help="the timing views are written from the flat design of both levels")
     args = parser.parse_args()
     design = args.level
     check = Check()

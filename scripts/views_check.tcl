@@ -62,18 +62,71 @@ if {[info exists ::env(LSF_VIEW_MODE)]} {
   exit
 }
 
-set corner $::env(LSF_VIEW_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
+# the timing views' constraints with every data port at the clock's edge, and the figures of the
+# layout's timing that the views are held to
+proc write_timing_figures {work prefix corner} {
+  set clock [lindex [all_clocks] 0]
+  set clock_ports {}
+  foreach pin [get_property $clock sources] {
+    lappend clock_ports [get_full_name $pin]
+  }
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { set_input_delay 0 -clock $clock $port }
+  }
+  set_output_delay 0 -clock $clock [all_outputs]
+  write_port_slacks $work/$prefix${corner}_ports.tsv
+  sta::redirect_file_begin $work/$prefix${corner}_latency.txt
+  report_clock_latency -include_internal_latency -digits 4
+  sta::redirect_file_end
 }
-read_db $::env(LSF_VIEW_RESULTS)/6_final.odb
 
 # A session of the views of another mode than func writes only its timing figures, named with the
 # mode; the func session of the corner checks the abstract, netlist and SPEF.
+set corner $::env(LSF_VIEW_CORNER)
 set timing func
 if {[info exists ::env(LSF_VIEW_TIMING)]} { set timing $::env(LSF_VIEW_TIMING) }
 set prefix ""
 if {$timing ne "func"} { set prefix ${timing}_ }
+
+# At a level whose timing views are written from the flat design of both levels, an sta session reads
+# that design as flow/views_flat.tcl does and writes the timing figures. It also writes the rising
+# edge's earliest and latest arrival at the register and macro clock pins of both levels, found as
+# the clock report finds them.
+if {[info exists ::env(LSF_CHECK_FLAT)] && $::env(LSF_CHECK_FLAT) eq "1"} {
+  source $::env(LSF_ROOT)/flow/views_flat.tcl
+  write_timing_figures $work $prefix $corner
+
+  set sinks 0
+  set earliest {}
+  set latest {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} continue
+    if {[get_property $pin direction] ne "input"} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(ICG|BUF|HB|INV|CKINV)} $master]} continue
+    if {![string match fakeram_* $master] && ![get_property $pin is_register_clock]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    incr sinks
+    if {![llength $earliest] || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin]] }
+    if {![llength $latest] || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
+  }
+  set file [open $work/$prefix${corner}_clock.tsv w]
+  puts $file "sinks\t$sinks"
+  puts $file [join [list min {*}$earliest] \t]
+  puts $file [join [list max {*}$latest] \t]
+  close $file
+  close [open $work/$prefix$corner.done w]
+  exit
+}
+
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(LSF_VIEW_RESULTS)/6_final.odb
 
 # the layout's outline and pins, and its abstract and netlist written afresh
 if {$timing eq "func" && $corner eq "typical"} {
@@ -105,22 +158,10 @@ if {$timing eq "func"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $work/${design}_$corner.spef
 }
-read_spef $views/${design}_$corner.spef
-
-# the constraints of the timing views, with every data port at the clock's edge
-source $::env(LSF_VIEW_SDC)
-set_propagated_clock [all_clocks]
-set clock [lindex [all_clocks] 0]
-set clock_ports {}
-foreach pin [get_property $clock sources] {
-  lappend clock_ports [get_full_name $pin]
+if {$::env(LSF_VIEW_FLAT) eq "0"} {
+  read_spef $views/${design}_$corner.spef
+  source $::env(LSF_VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  write_timing_figures $work $prefix $corner
 }
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} { set_input_delay 0 -clock $clock $port }
-}
-set_output_delay 0 -clock $clock [all_outputs]
-write_port_slacks $work/$prefix${corner}_ports.tsv
-sta::redirect_file_begin $work/$prefix${corner}_latency.txt
-report_clock_latency -include_internal_latency -digits 4
-sta::redirect_file_end
 close [open $work/$prefix$corner.done w]

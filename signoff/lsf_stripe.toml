@@ -6,6 +6,12 @@ synth = "build/flow/lsf_stripe/results/1_2_yosys.v"
 odb = "build/flow/lsf_stripe/results/6_final.odb"
 gds = "build/flow/lsf_stripe/results/6_final.gds"
 
+# Release 1.2 is a functional ECO on the final database of release 1.1, rebuilt by make release-1.1.
+# The clock trees gain the new registers as sinks, so make clock-tree-kept holds their cells instead.
+[frozen]
+start = "build/flow/release_1.1/lsf_stripe/results/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_array.sv", "tb/models/fakeram_256x128.sv"]
