@@ -88,13 +88,15 @@ threads, each from the database of the stage before.
        placed again. Every start net whose pins changed loses its wires.
    * - repair
      - ``flow/eco_repair.tcl`` repairs slew, capacitance, setup and hold with
-       the flow's margins of 45 ps and 15 ps on placement parasitics. A start
+       the flow's margins on placement parasitics, hold at the stripe only,
+       since the top gains no register. A start
        cell may change size only within its width. The repair's buffers and
        delay cells are new cells.
    * - route
-     - ``flow/eco_route.tcl`` routes globally the nets without wires and
-       routes them in detail; the nets of the start that kept their wires are
-       not routed again.
+     - ``flow/eco_route.tcl`` routes globally the nets without wires,
+       repairs setup again on global route parasitics and routes the nets
+       without wires in detail. The nets of the start that kept their wires
+       are not routed again.
    * - final
      - the flow's final report writes the final database, netlist, DEF and
        SPEF, and the GDS is merged as in the full flow.

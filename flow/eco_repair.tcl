@@ -22,7 +22,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  if {$::env(LSF_ECO_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
   set held [eco_take_back_widths]
   detailed_placement
   estimate_parasitics -placement

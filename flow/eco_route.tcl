@@ -8,7 +8,8 @@ eco_read_cells $::env(LSF_ECO_CELLS)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
-# repair on global route parasitics, with the flow's margins
+# Setup is repaired again on global route parasitics. Hold is left to the repair stage: the estimate
+# here sees the start's routed nets without their wires, and its hold misses on them are not real.
 remove_fillers
 eco_hold_start
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
@@ -16,7 +17,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 puts "eco: took back [eco_take_back_widths] wider start cells"
 global_route -start_incremental
 detailed_placement

@@ -13,6 +13,12 @@ ECO_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,AO
 ECO_MACRO_OUTPUTS_lsf_stripe = fakeram_256x64:rd_out fakeram_256x128:rd_out
 ECO_MACRO_OUTPUTS_larch_lsf = $$(sed -nE 's/^\s*output\s+(\[[^]]*\]\s*)?(\w+);/lsf_stripe:\2/p' $(TOP)/lsf_stripe_stub.v)
 
+# The stripe's new registers need hold repair. The top gains none, and its patch paths are long, so
+# a hold repair there would only answer the estimate's errors on the start's own input paths, whose
+# delay cells then cost setup.
+ECO_HOLD_REPAIR_lsf_stripe := 1
+ECO_HOLD_REPAIR_larch_lsf := 0
+
 # one ECO stage of level $(1): script $(2), log stem $(3), settings $(4)
 eco_stage = $(call orfs,$(1),run RUN_SCRIPT=$(LSF_ROOT)/flow/$(2) RUN_LOG_NAME_STEM=$(3) NUM_CORES=$(ECO_CORES) $(4))
 
@@ -40,7 +46,7 @@ $(call eco_results,$(1))/eco_1_insert.odb: $(call eco_results,$(1))/eco_patch.tc
 $(call eco_results,$(1))/eco_2_repair.odb: $(call eco_results,$(1))/eco_1_insert.odb flow/eco_repair.tcl flow/eco_cells.tcl
 	$(call eco_stage,$(1),eco_repair.tcl,eco_2_repair,LSF_ECO_IN=eco_1_insert.odb LSF_ECO_SDC=eco.sdc \
 		LSF_ECO_OUT=eco_2_repair.odb LSF_ECO_CELLS=$(call eco_results,$(1))/eco_cells_inserted.txt \
-		LSF_ECO_CELLS_OUT=$(call eco_results,$(1))/eco_cells_repaired.txt)
+		LSF_ECO_CELLS_OUT=$(call eco_results,$(1))/eco_cells_repaired.txt LSF_ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR_$(1)))
 
 $(call eco_results,$(1))/eco_3_route.odb: $(call eco_results,$(1))/eco_2_repair.odb flow/eco_route.tcl flow/eco_cells.tcl
 	$(call eco_stage,$(1),eco_route.tcl,eco_3_route,LSF_ECO_IN=eco_2_repair.odb LSF_ECO_SDC=eco.sdc \
