@@ -97,6 +97,11 @@ threads, each from the database of the stage before.
        repairs setup again on global route parasitics and routes the nets
        without wires in detail. The nets of the start that kept their wires
        are not routed again.
+   * - timing
+     - ``flow/eco_extract.tcl`` extracts the routed ECO database, and
+       ``flow/eco_timing.tcl`` swaps each cell of a path that still misses
+       setup at the slow corner once to the SLVT flavour of the same size.
+       The flavours share one layout, so no cell moves and no wire changes.
    * - final
      - the flow's final report writes the final database, netlist, DEF and
        SPEF, and the GDS is merged as in the full flow.

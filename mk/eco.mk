@@ -53,8 +53,15 @@ $(call eco_results,$(1))/eco_3_route.odb: $(call eco_results,$(1))/eco_2_repair.
 		LSF_ECO_OUT=eco_3_route.odb LSF_ECO_CELLS=$(call eco_results,$(1))/eco_cells_repaired.txt \
 		LSF_ECO_CELLS_OUT=$(call eco_results,$(1))/eco_cells.txt)
 
-# the flow's own final report, extraction and GDS, from the routed ECO database
-$(call eco_results,$(1))/6_final.odb: $(call eco_results,$(1))/eco_3_route.odb
+# the last setup misses on extracted parasitics, by swapping cells to SLVT in place
+$(call eco_results,$(1))/eco_4_timing.odb: $(call eco_results,$(1))/eco_3_route.odb flow/eco_extract.tcl flow/eco_timing.tcl
+	$(call eco_stage,$(1),eco_extract.tcl,eco_4_extract,LSF_ECO_IN=eco_3_route.odb \
+		LSF_ECO_SPEF=$(call eco_results,$(1))/eco_3_route.spef)
+	$(call eco_stage,$(1),eco_timing.tcl,eco_4_timing,LSF_ECO_IN=eco_3_route.odb LSF_ECO_SDC=eco.sdc \
+		LSF_ECO_SPEF=$(call eco_results,$(1))/eco_3_route.spef LSF_ECO_OUT=eco_4_timing.odb)
+
+# the flow's own final report, extraction and GDS, from the ECO database
+$(call eco_results,$(1))/6_final.odb: $(call eco_results,$(1))/eco_4_timing.odb
 	cp $$< $(call eco_results,$(1))/6_1_fill.odb
 	cp $(call eco_results,$(1))/eco.sdc $(call eco_results,$(1))/6_1_fill.sdc
 	cp $(call eco_results,$(1))/eco.sdc $(call eco_results,$(1))/6_final.sdc
