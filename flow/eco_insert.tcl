@@ -326,9 +326,11 @@ foreach cell $registers {
   set bit [dict get $chain_of $best]
   dict incr added $bit
 
-  # behind the chosen flop, ahead of whatever continued the chain from it
+  # Behind the chosen flop: the next flop's scan input moves to the new register's output. A buffer
+  # between the two flops may also feed the function, so it stays where it is.
   set output [touch [[$best findITerm QN] getNet]]
-  set follower [lindex [chain_step $output 0] 0]
+  set follower [lindex [chain_step $output 0] 1]
+  touch [$follower getNet]
   $follower disconnect
   $follower connect [[$cell findITerm QN] getNet]
   [$cell findITerm SI] connect $output

@@ -73,17 +73,21 @@ endef
 $(eval $(call eco_rules,lsf_stripe))
 $(eval $(call eco_rules,larch_lsf))
 
-# The release's build and the changed RTL's synthesis share nothing, so they run side by side. The
-# release is built by a make of its own without the job server, so that its steps run as they did.
-.PHONY: release-1.1-built
-release-1.1-built:
-	test -f $(call eco_start,larch_lsf)/results/6_final.odb || $(MAKE) -j1 release-1.1
+# The release's stripe and the changed RTL's synthesis share nothing, and neither do the release's top
+# and the stripe's ECO, so each pair runs side by side. The release is built by makes of its own
+# without the job server, so that its steps run as they did.
+.PHONY: release-1.1-stripe release-1.1-top
+release-1.1-stripe:
+	test -f $(call eco_start,lsf_stripe)/views/lsf_stripe.lef || $(release_1_1_make) -j1 stripe-views
+
+release-1.1-top: release-1.1-stripe
+	test -f $(call eco_start,larch_lsf)/views/larch_lsf.gds || $(release_1_1_make) -j1 top-views
 
 stripe-ceiling:
-	$(MAKE) -j2 release-1.1-built stripe-synth
-	$(MAKE) $(STRIPE)/results/6_final.odb
+	$(MAKE) -j2 release-1.1-stripe stripe-synth
+	$(MAKE) -j2 release-1.1-top $(STRIPE)/results/6_final.odb
 
-top-ceiling: release-1.1-built
+top-ceiling: release-1.1-top
 	$(MAKE) top-synth
 	$(MAKE) $(TOP)/results/6_final.odb
 
@@ -124,3 +128,11 @@ stripe-lef-kept-damaged:
 	mkdir -p $(CLOCK_TREE_WORK)
 	awk '/^ *RECT/ && !done { $$2 = $$2 + 0.001; done = 1 } { print }' $(STRIPE_VIEWS)/lsf_stripe.lef > $(CLOCK_TREE_WORK)/lsf_stripe_moved_pin.lef
 	! $(MAKE) --no-print-directory stripe-lef-kept STRIPE_LEF_KEPT=$(CLOCK_TREE_WORK)/lsf_stripe_moved_pin.lef
+
+# the wall time of each ECO stage and that of the full flow of release 1.1 from the floorplan on
+.PHONY: eco-times
+eco-times:
+	$(PYTHON) scripts/eco_times.py --level lsf_stripe --release-logs $(call eco_start,lsf_stripe)/logs \
+		--results $(STRIPE)/results --ready $(call eco_start,larch_lsf)/views/larch_lsf.gds
+	$(PYTHON) scripts/eco_times.py --level larch_lsf --release-logs $(call eco_start,larch_lsf)/logs \
+		--results $(TOP)/results

@@ -298,6 +298,52 @@ def write_tcl(patch, path, arguments):
             handle.write(f"eco_reconnect {tcl_word(item['instance'])} {item['pin']} {tcl_reference(item['net'])}\n")
 
 
+def support(evaluation, net, memo):
+    """The free variables (registers, ports, macro outputs) that a net's logic reads."""
+    netlist = evaluation.netlist
+    net = netlist.resolve(net)
+    if net in memo:
+        return memo[net]
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        if current in ("1'b0", "1'b1"):
+            memo[current] = frozenset()
+            stack.pop()
+            continue
+        source = evaluation.driver.get(current)
+        if source is None:
+            memo[current] = frozenset([("port", current)])
+            stack.pop()
+            continue
+        name, pin = source
+        master, pins = netlist.cells[name]
+        base = base_name(master)
+        if base not in evaluation.functions:
+            memo[current] = frozenset([("macro", name, pin)])
+            stack.pop()
+            continue
+        if base.startswith(SEQUENTIAL):
+            key = register_name(name)
+            memo[current] = frozenset([("register", evaluation.renamed.get(key, key))])
+            stack.pop()
+            continue
+        inputs = [netlist.resolve(nets[0]) for p, nets in pins.items() if p not in evaluation.functions[base]]
+        missing = [n for n in inputs if n not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        result = frozenset()
+        for n in inputs:
+            result |= memo[n]
+        memo[current] = result
+        stack.pop()
+    return memo[net]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True)
@@ -556,6 +602,15 @@ def main():
     # layout has the net
     lower = VECTORS // 256
 
+    # A released net is taken for a net of the changed netlist only where its logic reads no variable
+    # that the other's does not. Random register values make some functions nearly constant, such as
+    # a check that a table is valid, and a net gated by one would otherwise pass for the ungated net.
+    old_support = {}
+    new_support = {}
+
+    def within(candidate, net):
+        return support(old, candidate, old_support) <= support(new, net, new_support)
+
     def extract(changed_sinks, forbidden):
         patch_cells = {}
         cut = {}
@@ -580,12 +635,12 @@ def main():
             balanced = lower <= bin(signature).count("1") <= VECTORS - lower
             if net not in forbidden and net not in substitutions.values() and (source is None or register or balanced):
                 equal = [c for c in by_signature.get(signature, ())
-                         if (net, c) not in refused and (c not in moved or c in substitutions)]
+                         if (net, c) not in refused and (c not in moved or c in substitutions) and within(c, net)]
                 if equal:
                     cut[net] = sorted(equal, key=driver_rank)
                     continue
                 opposite = [c for c in by_signature.get(MASK ^ signature, ())
-                            if (net, c) not in refused and c not in moved]
+                            if (net, c) not in refused and c not in moved and within(c, net)]
                 if opposite and source is not None and not register:
                     inverted[net] = sorted(opposite, key=driver_rank)
                     continue
