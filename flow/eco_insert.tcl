@@ -307,6 +307,14 @@ set share [expr {$chain_count ? ([llength $registers] + $chain_count - 1) / $cha
 set added [dict create]
 foreach bit [lsort -unique [dict values $chain_of]] { dict set added $bit 0 }
 set candidates [dict keys $chain_of]
+# Only flops whose output reaches the next scan input directly take a new register behind them, so
+# that no buffer of the start is left without its load.
+set direct [dict create]
+foreach flop [dict keys $chain_of] {
+  set step [chain_step [[$flop findITerm QN] getNet] 0]
+  if {[llength $step] && [lindex $step 0] eq [lindex $step 1]} { dict set direct $flop 1 }
+}
+
 # A flop on the new register's own clock leaf is preferred, so that the shift paths in and out of it
 # keep the clock relation that the chain had.
 foreach cell $registers {
@@ -314,7 +322,7 @@ foreach cell $registers {
   set leaf [[$cell findITerm CLK] getNet]
   foreach same {1 0} {
     foreach flop $candidates {
-      if {[lsearch -exact $chain_last $flop] >= 0} continue
+      if {[lsearch -exact $chain_last $flop] >= 0 || ![dict exists $direct $flop]} continue
       if {$same && [[$flop findITerm CLK] getNet] ne $leaf} continue
       set bit [dict get $chain_of $flop]
       if {[dict get $added $bit] >= $share} continue
@@ -326,8 +334,7 @@ foreach cell $registers {
   set bit [dict get $chain_of $best]
   dict incr added $bit
 
-  # Behind the chosen flop: the next flop's scan input moves to the new register's output. A buffer
-  # between the two flops may also feed the function, so it stays where it is.
+  # behind the chosen flop, ahead of the next flop's scan input
   set output [touch [[$best findITerm QN] getNet]]
   set follower [lindex [chain_step $output 0] 1]
   touch [$follower getNet]
