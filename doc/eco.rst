@@ -30,8 +30,9 @@ Each level's ECO reads three inputs.
        by ``make release-1.1`` and held by ``make release-1.1-check`` to the
        databases of run ``signoff_3``
 
-The stripe's ECO comes first. The top's ECO reads the new stripe views, which
-keep the stripe's LEF, pins and outline.
+The stripe's ECO comes first, beside the rebuild of the release's top. The
+top's ECO reads the new stripe views, which keep the stripe's LEF, pins and
+outline.
 
 Patch derivation
 ----------------
@@ -56,7 +57,11 @@ reconnected sink and new register input, back to the first nets whose values
 equal those of a released net. Those nets are taken from the released layout,
 or through an inverter where the values are the complement. A net is not
 taken when fewer than one vector in 256 sets it or clears it, since so few
-vectors cannot tell it from a rarer condition.
+vectors cannot tell it from a rarer condition. Nor is it taken when its logic
+reads a register, port or macro output that the changed net's logic does not
+read: random register values hold some functions at one value nearly always,
+such as the checks that a table is valid, and a net gated by such a check
+would otherwise pass for the net without it.
 
 Rare conditions, such as one opcode with one table select and an index
 below four, show in few vectors. Every decision is therefore checked again
@@ -83,8 +88,10 @@ threads, each from the database of the stage before.
        adds the patch cells, places each at the mean of the cells it connects
        to and legalizes the new cells around the start. New registers become
        scan flops, take their clock from the leaf net of the nearest register
-       of the same clock, and join the scan chain of the nearest start flop,
-       no chain taking more than its share. Filler cells are removed and
+       of the same clock, and join the scan chain of the nearest start flop
+       on the same clock leaf, no chain taking more than its share. The next
+       flop's scan input moves to the new register's output, and any buffer
+       between the two flops stays, since it may also feed the function. Filler cells are removed and
        placed again. Every start net whose pins changed loses its wires.
    * - repair
      - ``flow/eco_repair.tcl`` repairs slew, capacitance, setup and hold with

@@ -271,6 +271,16 @@ runs them after the command at both levels:
        clocked within 50 ps of each other at the slow corner
    * - SLVT share
      - at most 25% of the cells of each netlist
+   * - release 1.1 rebuild
+     - the databases, netlists, extractions, GDS and views of release 1.1,
+       rebuilt from the committed netlists, equal those of run
+       ``signoff_3`` file by file
+   * - clock tree kept
+     - every cell that drives a clock net in either level's ECO layout has
+       the name, size, place and orientation it had in release 1.1, and no
+       such cell is added
+   * - stripe LEF kept
+     - the ECO stripe's abstract equals that of release 1.1 byte for byte
 
 Each check was seen to fail once on a damaged input. The record of the
 project's own checks in the runs folder gives the commands, the figures and
@@ -352,6 +362,18 @@ model's clock pin must be the source of its session's clock. The check does
 not compare the shift models' constraint file with the shift mode's sign-off
 constraints. Liberty hold is compared on input constraints only, since the
 timing-model writer keeps no minimum clock-to-output delay.
+
+The top's models are written from the flat design, the top's netlist with
+each stripe's netlist and extracted parasitics, so that their clock tree
+path arcs end at the registers of both levels. The check compares the clock
+pin's minimum and maximum arcs with the earliest and latest arrival at the
+register and macro clock pins of the flat layout, timed as the models are,
+with an ideal edge and no derate, within the same 0.5 ps. The clock report's
+figures are the late arrivals under the sign-off constraints, which drive
+``clk`` from a cell and derate late delays by 5%, so they are not the same
+numbers. Two damaged views fail this part: a model written with the stripes
+as black boxes, whose arc stops at the stripes' ``clk`` pins, and one whose
+maximum arc is 2% longer.
 
 Mutants
 -------

@@ -264,6 +264,78 @@ stripes.
      - 0 (global route)
      - 0
      - 1,082
+   * - eco_stripe_1
+     - uncommitted
+     - ECO placed
+     - -221.1
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - eco_stripe_2
+     - uncommitted
+     - ECO routed
+     - -10.3
+     - -10.3
+     - -20.2
+     - 0 (global route)
+     - 0
+     - not read
+   * - eco_stripe_3
+     - d89e888
+     - ECO routed
+     - +24.7
+     - 0
+     - +6.8
+     - 0 (global route)
+     - 0
+     - not read
+   * - eco_stripe_4
+     - 89157ff
+     - ECO routed, frozen and equiv PASS
+     - +38.3
+     - 0
+     - +8.9
+     - 0 (global route)
+     - 0
+     - not read
+   * - eco_top_1
+     - uncommitted
+     - ECO routed
+     - -18.0
+     - -195.0
+     - +1.6
+     - 0 (global route)
+     - 0
+     - not read
+   * - eco_top_2
+     - uncommitted
+     - ECO routed
+     - -16.7
+     - -174.0
+     - +9.1
+     - 0 (global route)
+     - 0
+     - not read
+   * - eco_top_3
+     - uncommitted
+     - ECO placed, stopped
+     - -9.7
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - eco_top_4
+     - uncommitted
+     - ECO routed
+     - -0.9
+     - -2.8
+     - +9.2
+     - 0 (global route)
+     - 0
+     - not read
    * - signoff_3 (stripe)
      - 20e9f99
      - GDS, sign-off PASS
@@ -292,7 +364,10 @@ sign-off's slack and the deck's DRC. The top's runs give the flow's final
 report, with the stripes as their timing views, except ``top_route_5`` to
 ``top_route_9`` and the ``signoff`` runs, which give sign-off's. The
 ``signoff`` runs are clean ``make signoff`` runs of both levels, and
-``signoff_3`` is the run of record. Runs marked as trials were
+``signoff_3`` is the run of record of release 1.1. The ``eco`` runs built
+the release 1.2 ECO on copies of the databases of ``signoff_3``, with the
+flow's final report on extracted parasitics, and share the record titled ECO
+development runs. Runs marked as trials were
 made with flow settings that changed again before they were committed, and
 their records give the settings.
 
