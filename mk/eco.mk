@@ -11,7 +11,10 @@ ECO_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,AO
 	INVBUF_RVT_TT_nldm_220122.lib.gz OA_RVT_TT_nldm_211120.lib.gz SEQ_RVT_TT_nldm_220123.lib \
 	SIMPLE_RVT_TT_nldm_211120.lib.gz)
 ECO_MACRO_OUTPUTS_lsf_stripe = fakeram_256x64:rd_out fakeram_256x128:rd_out
-ECO_MACRO_OUTPUTS_larch_lsf = $$(sed -nE 's/^\s*output\s+(\[[^]]*\]\s*)?(\w+);/lsf_stripe:\2/p' $(TOP)/lsf_stripe_stub.v)
+
+# The stub is read when the patch is derived, after the top's synthesis has written it. The rule is
+# made by eval from a macro, so the shell's command substitution is written with four dollars.
+ECO_MACRO_OUTPUTS_larch_lsf = $$$$(sed -nE 's/^\s*output\s+(\[[^]]*\]\s*)?(\w+);/lsf_stripe:\2/p' $(TOP)/lsf_stripe_stub.v)
 
 # The stripe's new registers need hold repair. The top gains none, and its patch paths are long, so
 # a hold repair there would only answer the estimate's errors on the start's own input paths, whose
@@ -33,7 +36,9 @@ $(call eco_results,$(1))/eco_patch.tcl: $(call eco_results,$(1))/1_2_yosys.v $(R
 	mkdir -p $(LSF_BUILD)/$(1)/logs $(LSF_BUILD)/$(1)/reports
 	$(PYTHON) scripts/eco_patch.py --released $(RELEASE_1_1)/$(1).v --changed $(call eco_results,$(1))/1_2_yosys.v \
 		--liberty $(ECO_LIBERTY) --macro-outputs $(ECO_MACRO_OUTPUTS_$(1)) --substitute \
-		--out $(call eco_results,$(1))/eco_patch.json --tcl $$@ | tee $(LSF_BUILD)/$(1)/logs/eco_patch.log
+		--out $(call eco_results,$(1))/eco_patch.json --tcl $$@ > $(LSF_BUILD)/$(1)/logs/eco_patch.log 2>&1 \
+		|| (cat $(LSF_BUILD)/$(1)/logs/eco_patch.log; false)
+	cat $(LSF_BUILD)/$(1)/logs/eco_patch.log
 
 $(call eco_results,$(1))/eco_1_insert.odb: $(call eco_results,$(1))/eco_patch.tcl $(call eco_start,$(1))/results/6_final.odb flow/eco_insert.tcl
 	cp $(call eco_start,$(1))/floorplan.mk $(call eco_start,$(1))/floorplan.tcl $(LSF_BUILD)/$(1)/
