@@ -94,11 +94,12 @@ threads, each from the database of the stage before.
        between the two flops stays, since it may also feed the function. Filler cells are removed and
        placed again. Every start net whose pins changed loses its wires.
    * - repair
-     - ``flow/eco_repair.tcl`` repairs slew, capacitance, setup and hold with
-       the flow's margins on placement parasitics, hold at the stripe only,
-       since the top gains no register. A start
-       cell may change size only within its width. The repair's buffers and
-       delay cells are new cells.
+     - ``flow/eco_repair.tcl`` repairs slew and capacitance with the flow's
+       margins (20% at the stripe and 30% at the top), then setup and hold
+       with the flow's margins, on placement parasitics, hold at the stripe
+       only, since the top gains no register. A start cell may change size
+       only within its width. The repair's buffers and delay cells are new
+       cells.
    * - route
      - ``flow/eco_route.tcl`` routes globally the nets without wires,
        repairs setup again on global route parasitics and routes the nets

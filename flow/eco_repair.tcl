@@ -18,7 +18,7 @@ report_tns
 # repair with the flow's margins
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 for {set pass 0} {$pass < 3} {incr pass} {
-  repair_design
+  repair_design_helper
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -138,6 +138,6 @@ stripe-lef-kept-damaged:
 .PHONY: eco-times
 eco-times:
 	$(PYTHON) scripts/eco_times.py --level lsf_stripe --release-logs $(call eco_start,lsf_stripe)/logs \
-		--results $(STRIPE)/results --ready $(call eco_start,larch_lsf)/views/larch_lsf.gds
+		--results $(STRIPE)/results --ready $(call eco_start,lsf_stripe)/views/lsf_stripe.spef
 	$(PYTHON) scripts/eco_times.py --level larch_lsf --release-logs $(call eco_start,larch_lsf)/logs \
 		--results $(TOP)/results
