@@ -140,4 +140,4 @@ eco-times:
 	$(PYTHON) scripts/eco_times.py --level lsf_stripe --release-logs $(call eco_start,lsf_stripe)/logs \
 		--results $(STRIPE)/results --ready $(call eco_start,lsf_stripe)/views/lsf_stripe.spef
 	$(PYTHON) scripts/eco_times.py --level larch_lsf --release-logs $(call eco_start,larch_lsf)/logs \
-		--results $(TOP)/results
+		--results $(TOP)/results --ready $(STRIPE_VIEWS)/lsf_stripe.spef $(TOP)/results/1_synth.odb

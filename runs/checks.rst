@@ -450,3 +450,48 @@ What was not run
 The top checks have run on the routed top of run ``top_route_1``, which was
 built against the views of run ``stripe_route_3``, and not yet on a top built
 against the current stripe. ``make signoff`` has not been run from a clean checkout.
+
+Release 1.2 checks
+------------------
+
+Release 1.2 adds three own checks. They ran in the build of run
+``signoff_4``, and their damaged cases ran in the same build after it.
+
+``make release-1.1-check`` compares 47 files of the rebuilt release 1.1 with
+the checksums of run ``signoff_3``::
+
+   RELEASE 1.1 CHECK PASS: 47 of 47 files equal
+
+``make release-1.1-check-damaged`` flips one byte of the top's final database
+in a folder of links to the build, and the check fails on that file::
+
+   differs  larch_lsf/results/6_final.odb
+   RELEASE 1.1 CHECK FAIL: 1 of 47 files differ or are missing
+
+``make clock-tree-kept`` compares every cell that drives a clock net in each
+level's ECO layout with the same cell of release 1.1::
+
+   CLOCK TREE KEPT PASS: lsf_stripe 546 of 546 clock tree cells of the start at their place and size, 0 added
+   CLOCK TREE KEPT PASS: larch_lsf 343 of 343 clock tree cells of the start at their place and size, 0 added
+
+``make clock-tree-kept-damaged`` moves the stripe's first leaf buffer by two
+sites in a copy of the ECO database::
+
+   changed clkbuf_leaf_156_clk_regs: ('BUFx8_ASAP7_75t_L', 94284, 121500, 'R0') -> ('BUFx8_ASAP7_75t_L', 94392, 121500, 'R0')
+   CLOCK TREE KEPT FAIL: lsf_stripe 545 of 546 clock tree cells of the start at their place and size, 0 added
+
+``make stripe-lef-kept`` compares the ECO stripe's LEF with that of release
+1.1, and ``make stripe-lef-kept-damaged`` moves the first pin rectangle of a
+copy by 1 nm::
+
+   STRIPE LEF KEPT: the ECO stripe's LEF equals that of release 1.1
+   .../release_1.1/lsf_stripe/views/lsf_stripe.lef .../lsf_stripe_moved_pin.lef differ: byte 272, line 17
+
+The views check's two new damaged views, the top's model written with the
+stripes as black boxes and one with its maximum clock tree path 2% longer,
+were run on copies of the databases of run ``signoff_3``, not in the build of
+``signoff_4``, since ``make views-check-damaged`` takes about 30 minutes::
+
+   clock tree max 402.8 against 732.5 (black-box model)
+   clock tree max 747.2 against 732.5 (arc 2% longer)
+   VIEWS CHECK DAMAGED: every damaged view failed

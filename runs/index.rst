@@ -354,6 +354,24 @@ stripes.
      - 0 (global route)
      - 0
      - 1,082
+   * - signoff_4 (stripe)
+     - 89157ff
+     - GDS, sign-off FAIL (electrical)
+     - +38.3
+     - 0
+     - +8.9
+     - 0 (global route)
+     - 0
+     - not read
+   * - signoff_4 (top)
+     - 3f7a277
+     - GDS, sign-off FAIL (levels)
+     - +23.8
+     - 0
+     - +1.6
+     - 0 (global route)
+     - 0
+     - 1,087
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
@@ -364,7 +382,8 @@ sign-off's slack and the deck's DRC. The top's runs give the flow's final
 report, with the stripes as their timing views, except ``top_route_5`` to
 ``top_route_9`` and the ``signoff`` runs, which give sign-off's. The
 ``signoff`` runs are clean ``make signoff`` runs of both levels, and
-``signoff_3`` is the run of record of release 1.1. The ``eco`` runs built
+``signoff_3`` is the run of record of release 1.1 and ``signoff_4`` that of
+release 1.2, which is not signed off. The ``eco`` runs built
 the release 1.2 ECO on copies of the databases of ``signoff_3``, with the
 flow's final report on extracted parasitics, and share the record titled ECO
 development runs. Runs marked as trials were
@@ -375,7 +394,7 @@ Each run in the table has a record in this folder under its own name, and
 the record of the project's own checks is titled Own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
-same database) and ``stripe_routed.png`` (the routed stripe of
-``signoff_2``, whose netlist is that of ``stripe_eco_1``), and
-``top_routed.png`` (the routed top of ``signoff_2``), both drawn by ``make
-pictures``.
+same database), ``stripe_routed.png`` and ``top_routed.png`` (the routed
+levels of ``signoff_4``, release 1.2), and ``stripe_routed_eco_cells.png``
+(the cells that the release 1.2 ECO added to the stripe, in green), drawn by
+``make pictures``.
