@@ -337,7 +337,6 @@ foreach cell $registers {
   # behind the chosen flop, ahead of the next flop's scan input
   set output [touch [[$best findITerm QN] getNet]]
   set follower [lindex [chain_step $output 0] 1]
-  touch [$follower getNet]
   $follower disconnect
   $follower connect [[$cell findITerm QN] getNet]
   [$cell findITerm SI] connect $output
