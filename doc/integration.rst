@@ -9,7 +9,10 @@ floorplan and clocking in the specification.
 
 Each figure names the run that made it. Most come from run ``signoff_2``, the
 clean ``make signoff`` at commit d7ca629, whose stripe has the netlist of run
-``stripe_eco_1`` and whose top has that of run ``top_route_9``.
+``stripe_eco_1`` and whose top has that of run ``top_route_9``. Release 1.2
+keeps that layout's outline, pins, supply grid and clock tree buffers, and
+the figures that its ECO changed (clock arrivals, drop and power) come from
+its run of record, ``signoff_5`` at commit 93d2069.
 Figures that rest on the fakeram macros' typical-only views are estimates, as
 the last section states.
 
@@ -75,7 +78,7 @@ and carries its mesh on M8 and M9, and the SoC's supply reaches it on M9. The
 static drop budget of the requirements, 2% of the supply, is shared as 0.4%
 inside a stripe and 1.6% at the top. The top's share holds only with supply
 bumps on M9 no more than 40 um apart in both directions over the whole
-outline, for each rail, because the block draws about 2.2 W/mm2 (288.6 mW in
+outline, for each rail, because the block draws about 2.2 W/mm2 (289.7 mW in
 0.130 mm2, the estimate below).
 
 .. list-table::
@@ -101,13 +104,13 @@ outline, for each rail, because the block draws about 2.2 W/mm2 (288.6 mW in
      - ``signoff/larch_lsf.bumps.toml``, written from the top's database
    * - static drop, stripe
      - 0.20% (limit 0.4%)
-     - sign-off of ``stripe_eco_1``, estimate
+     - sign-off of ``signoff_5``, estimate
    * - static drop, top
-     - 1.30% on VDD and 1.16% on VSS of 0.70 V (limit 1.6%)
-     - sign-off of ``signoff_2``, estimate
+     - 1.31% on VDD and 1.16% on VSS of 0.70 V (limit 1.6%)
+     - sign-off of ``signoff_5``, estimate
    * - power for the drop analysis
-     - 288.8 mW in all, 71.2 mW a stripe
-     - sign-off of ``signoff_2``, estimates
+     - 289.7 mW in all, 71.4 mW a stripe
+     - sign-off of ``signoff_5``, estimates
 
 For the drop analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64
 3 mW, the figures of the requirements.
@@ -139,22 +142,22 @@ block's ``clk`` pin.
      - FF
      - source
    * - the top's port registers, mean
-     - 627.7
-     - 466.0
-     - 372.1
-     - sign-off of ``signoff_2``
+     - 629.2
+     - 467.1
+     - 373.0
+     - sign-off of ``signoff_5``
    * - every register of both levels, mean
-     - 700.0
-     - 522.6
-     - 420.4
-     - ``make clock-report``, ``signoff_2``
+     - 703.0
+     - 524.8
+     - 422.1
+     - ``make clock-report``, ``signoff_5``
    * - every register of both levels, earliest to latest
-     - 638.3 to 775.3
-     - 475.3 to 578.2
-     - 381.0 to 467.9
-     - ``make clock-report``, ``signoff_2``
+     - 639.6 to 779.3
+     - 476.2 to 579.9
+     - 381.7 to 469.2
+     - ``make clock-report``, ``signoff_5``
 
-The top's port registers lie within 28.8 ps of their mean at SS, against the
+The top's port registers lie within 29.1 ps of their mean at SS, against the
 limit of 50 ps. The specification's section on clock trees describes the
 distribution that gives these figures.
 
@@ -253,13 +256,13 @@ inverted.
      - value
      - source
    * - stripe chains
-     - 435 and 436 flops
-     - ``signoff_2``
+     - 441 to 451 flops
+     - ``signoff_5``
    * - spine chains
      - 314 flops each
-     - ``signoff_2``
+     - ``signoff_5``
    * - one load or unload at 100 MHz
-     - 436 cycles, 4.36 us
+     - 451 cycles, 4.51 us
      -
 
 ``tst_scan_en`` is held constant in every mode of the constraints, and only
@@ -389,7 +392,7 @@ other arc of the models, both hold for an ideal edge at the pin and carry no
 on-chip variation.
 
 .. list-table:: Clock tree path of the top's models, rising and falling edge,
-   written from the final databases of run ``signoff_3``
+   written from the final databases of run ``signoff_5``
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -398,29 +401,29 @@ on-chip variation.
      - TT
      - FF
    * - ``clk``, min
-     - 583.7 / 643.7
-     - 436.1 / 460.6
-     - 350.6 / 360.7
+     - 584.9 / 644.8
+     - 437.0 / 461.5
+     - 351.3 / 361.4
    * - ``clk``, max
-     - 732.5 / 805.7
-     - 546.8 / 581.2
-     - 442.8 / 458.3
+     - 736.3 / 807.6
+     - 548.3 / 582.8
+     - 444.0 / 459.6
    * - ``scan_clk`` (shift models), min
-     - 608.9 / 673.2
-     - 457.6 / 485.2
-     - 369.7 / 382.7
+     - 608.4 / 672.6
+     - 457.2 / 484.8
+     - 369.3 / 382.2
    * - ``scan_clk`` (shift models), max
-     - 759.6 / 836.9
-     - 569.6 / 607.3
-     - 462.8 / 481.5
+     - 761.6 / 837.2
+     - 569.8 / 607.5
+     - 463.0 / 481.6
 
 ``make views-check`` holds the rising edge's minimum and maximum at each
-corner within 0.5 ps of the earliest and latest arrival at the 22,181
+corner within 0.5 ps of the earliest and latest arrival at the 22,861
 register and macro clock pins of both levels, found as the clock report
 finds them and timed with the models' own constraints, and all four figures
 within 0.5 ps of the clock latency that the timer reports for the same flat
 design. The clock report's figures in the section on clocks and resets are
-later (638.3 to 775.3 ps at SS), because the report gives the late arrival
+later (639.6 to 779.3 ps at SS), because the report gives the late arrival
 at every register with the sign-off constraints, which drive ``clk`` from a
 BUFx4 cell and add 5% to every delay of a late path. An SoC that balances
 its clock against the models adds its own driver's delay at the pin and its
@@ -434,8 +437,8 @@ requirements rather than by a view. These figures rest on them and are
 estimates:
 
 - every setup and hold slack of a path into or out of a macro, at both levels
-  and in flat timing, and so the memory-path slack (78.1 ps out of a level
-  macro and 145.8 ps into a kernel macro at SS, ``signoff_2``);
+  and in flat timing, and so the memory-path slack (78.2 ps out of a level
+  macro and 145.8 ps into a kernel macro at SS, ``signoff_5``);
 - the clock arrival at the macros' clock pins and the share of the insertion
   delay that their pin load adds;
 - the power and the static drop figures above.

@@ -455,7 +455,8 @@ Release 1.2 checks
 ------------------
 
 Release 1.2 adds three own checks. They ran in the build of run
-``signoff_4``, and their damaged cases ran in the same build after it.
+``signoff_4`` and again in that of ``signoff_5``, and their damaged cases ran
+in each build after the run. The lines below are from ``signoff_5``.
 
 ``make release-1.1-check`` compares 47 files of the rebuilt release 1.1 with
 the checksums of run ``signoff_3``::

@@ -2,8 +2,9 @@ ECO development runs
 ====================
 
 These runs built the release 1.2 ECO stage by stage on copies of the final
-databases of run ``signoff_3``, before the clean run of record. Each used 4
-threads beside other jobs, the flow's own final report for timing (slow
+databases of run ``signoff_3``, before run ``signoff_4``, except
+``eco_stripe_5``, which mended that run's stripe. Each used 4 threads beside
+other jobs unless its text says otherwise, the flow's own final report for timing (slow
 corner setup, slow and fast corner hold, extracted parasitics) and
 ``signoff run --only frozen`` for the ECO figures. They were made with
 uncommitted scripts, and the settings that differ from the committed flow
@@ -92,6 +93,28 @@ violation, the timing stage found no path to mend, and it passed
     final slow: setup WNS 38.3 TNS 0.0, hold WNS 23.5 TNS 0.0
     final fast: setup WNS 244.0 TNS 0.0, hold WNS 8.9 TNS 0.0
 
+Transition repair
+-----------------
+
+``eco_stripe_5`` repeated the stripe's repair, routing, timing and final
+stages of commit b6141b8, whose repair runs ``repair_design_helper`` with the
+flow's 20% slew margin, from the inserted database of run ``signoff_4`` in a
+copy of its build, on 6 threads beside the next clean run. The margin made the
+first repair find 11 transition misses and one capacitance miss where it had
+found 3 and 1, and buffer 8 nets with 25 buffers where it had buffered 3 with
+12. The router finished with no violation. ``signoff run --only electrical``
+then passed every transition and capacitance item in all three modes and
+corners, worst 285.7 ps at SS against 320 ps, and failed only on the pending
+row of the miss, under which nothing failed any more. The rows were removed
+from the pending list, since a row under which nothing fails fails the run.
+
+::
+
+    cells_added 1166, cells_removed 0, cells_resized 2, cells_moved 0, nets_rerouted 2170
+    pass slew/func/SS: 0 pins over; worst hold7138/Y 0.2857 ns (at most 0.32)
+    final slow: setup WNS 41.0 TNS 0.0, hold WNS 21.7 TNS 0.0
+    final fast: setup WNS 244.9 TNS 0.0, hold WNS 8.9 TNS 0.0
+
 Top
 ---
 
@@ -159,5 +182,6 @@ Not checked
 These runs were not signed off. The timing stage's run on ``eco_top_4``
 loaded the slow corner only, and its hold at the fast corner was not read.
 The run ``eco_top_4`` and the stripe runs read the stripe views of release
-1.1, not those of the stripe's ECO. The clean run of record is
-``signoff_4``.
+1.1, not those of the stripe's ECO. ``eco_stripe_5`` was checked by ``electrical`` and
+``frozen`` alone, on 6 threads, and its database was not used further. The
+clean run of record is ``signoff_5``.

@@ -372,6 +372,33 @@ stripes.
      - 0 (global route)
      - 0
      - 1,087
+   * - eco_stripe_5
+     - b6141b8
+     - ECO routed, frozen PASS, no transition miss
+     - +41.0
+     - 0
+     - +8.9
+     - 0 (global route)
+     - 0
+     - not read
+   * - signoff_5 (stripe)
+     - 93d2069
+     - GDS, sign-off PASS
+     - +41.0
+     - 0
+     - +8.9
+     - 0 (global route)
+     - 0
+     - 5,621
+   * - signoff_5 (top)
+     - 93d2069
+     - GDS, sign-off PASS
+     - +25.6
+     - 0
+     - +1.6
+     - 0 (global route)
+     - 0
+     - 1,087
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
@@ -382,9 +409,10 @@ sign-off's slack and the deck's DRC. The top's runs give the flow's final
 report, with the stripes as their timing views, except ``top_route_5`` to
 ``top_route_9`` and the ``signoff`` runs, which give sign-off's. The
 ``signoff`` runs are clean ``make signoff`` runs of both levels, and
-``signoff_3`` is the run of record of release 1.1 and ``signoff_4`` that of
-release 1.2, which is not signed off. The ``eco`` runs built
-the release 1.2 ECO on copies of the databases of ``signoff_3``, with the
+``signoff_3`` is the run of record of release 1.1 and ``signoff_5`` that of
+release 1.2. ``signoff_4`` failed the stripe's transition limit. The ``eco`` runs built
+the release 1.2 ECO on copies of the databases of ``signoff_3`` or, for
+``eco_stripe_5``, of ``signoff_4``, with the
 flow's final report on extracted parasitics, and share the record titled ECO
 development runs. Runs marked as trials were
 made with flow settings that changed again before they were committed, and
@@ -395,6 +423,6 @@ the record of the project's own checks is titled Own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
 same database), ``stripe_routed.png`` and ``top_routed.png`` (the routed
-levels of ``signoff_4``, release 1.2), and ``stripe_routed_eco_cells.png``
+levels of ``signoff_5``, release 1.2), and ``stripe_routed_eco_cells.png``
 (the cells that the release 1.2 ECO added to the stripe, in green), drawn by
 ``make pictures``.
