@@ -490,9 +490,11 @@ copy by 1 nm::
 
 The views check's two new damaged views, the top's model written with the
 stripes as black boxes and one with its maximum clock tree path 2% longer,
-were run on copies of the databases of run ``signoff_3``, not in the build of
-``signoff_4``, since ``make views-check-damaged`` takes about 30 minutes::
+ran first on copies of the databases of run ``signoff_3``, and ``make
+views-check-damaged`` ran with all ten damaged views in the build of
+``signoff_5`` after the run. The rising edge's maximum clock tree path of the
+slow model, against 736.3 ps in the layout::
 
-   clock tree max 402.8 against 732.5 (black-box model)
-   clock tree max 747.2 against 732.5 (arc 2% longer)
+   clock tree max 404.0 against 736.3 (black-box model)
+   clock tree max 751.1 against 736.3 (arc 2% longer)
    VIEWS CHECK DAMAGED: every damaged view failed
