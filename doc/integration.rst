@@ -11,8 +11,9 @@ Each figure names the run that made it. Most come from run ``signoff_2``, the
 clean ``make signoff`` at commit d7ca629, whose stripe has the netlist of run
 ``stripe_eco_1`` and whose top has that of run ``top_route_9``. Release 1.2
 keeps that layout's outline, pins, supply grid and clock tree buffers, and
-the figures that its ECO changed (clock arrivals, drop and power) come from
-its run of record, ``signoff_5`` at commit 93d2069.
+the figures that its ECO changed (clock arrivals, the models' clock tree
+paths, drop, power, scan chain lengths and memory-path slack) come from its
+run of record, ``signoff_5`` at commit 93d2069.
 Figures that rest on the fakeram macros' typical-only views are estimates, as
 the last section states.
 
