@@ -37,8 +37,11 @@ stripe-synth:
 	$(call orfs,lsf_stripe,synth)
 	$(PYTHON) scripts/vt_share.py $(STRIPE)/results/1_2_yosys.v
 
+# The stripe keeps the outline of releases 1.1 and 1.2, so that its abstract stays as released.
+STRIPE_CORE := 140.238 196.560
+
 stripe-floorplan: stripe-synth
-	$(PYTHON) scripts/floorplan.py stripe --netlist $(STRIPE)/results/1_2_yosys.v --out $(STRIPE)
+	$(PYTHON) scripts/floorplan.py stripe --netlist $(STRIPE)/results/1_2_yosys.v --out $(STRIPE) --core $(STRIPE_CORE)
 	$(call orfs,lsf_stripe,floorplan)
 
 stripe-place: stripe-floorplan
@@ -66,10 +69,9 @@ $(STRIPE_ECO): $(STRIPE)/results/5_route.odb flow/lsf_stripe/eco.tcl
 stripe-gds: stripe-eco
 	$(call orfs,lsf_stripe,finish)
 
-# The layouts that the views are written from. Release 1.2 is the ECO on the databases of release 1.1
-# (mk/eco.mk); the build of release 1.1 (mk/release.mk) sets these to the full flow.
-STRIPE_LAYOUT ?= stripe-ceiling
-TOP_LAYOUT ?= top-ceiling
+# the layouts that the views are written from
+STRIPE_LAYOUT ?= stripe-gds
+TOP_LAYOUT ?= top-gds
 
 # Hand-off views of the routed stripe (mk/views.mk). The project's flat timing reads one SPEF of the
 # stripe at every corner, which is the slow corner's.
@@ -147,4 +149,6 @@ clean-flow:
 -include mk/signoff.mk
 -include mk/views.mk
 -include mk/release.mk
--include mk/eco.mk
+-include mk/kept.mk
+-include mk/power.mk
+-include mk/top_balance.mk

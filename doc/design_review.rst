@@ -171,3 +171,85 @@ entry with an index over 3 at the spine, the hold of ceiling entries behind a
 pending COMMIT and during BIST, a ceiling entry decoded in the cycle before its
 COMMIT, ceilings of 0 and 16383, and the latency with the compare in the
 existing output stage (19 of 20 cycles).
+
+Release 1.3
+-----------
+
+The power recovery plan of release 1.3 was reviewed once, by reading and
+arithmetic against the plan and the design as built (constraints, flow
+settings, integration notes and netlists of release 1.1), and no run was
+made for the review. Rows P1 to P5 come from it, and the plan was changed
+for each as given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The port budgets count from the mean clock arrival at the port
+       registers, and the integration notes tell the SoC to clock its facing
+       registers 629.2 ps after ``clk`` at SS. A tree that brings those
+       registers 150 ps earlier still passes sign-off, but in an SoC built on
+       release 1.2 ``fs_stall`` then arrives 150 ps late against its 350 ps,
+       and the outputs, with a hold budget of 0, change before the SoC's
+       capture edge.
+     - high
+     - The clock arrival at the port registers of both levels stays within
+       10 ps of release 1.2's at each corner. The lever is fewer or smaller
+       buffers at the same arrival, not a shorter tree.
+     - ``make clock-report``, which compares the port registers' mean
+       arrival with release 1.2's at SS, TT and FF and fails beyond 10 ps,
+       and ``make clock-report-arrival-damaged``
+   * - P2
+     - A 30% cut of the stripe's leakage at SS was planned. The eight
+       fakeram views leak about 1.03 mW that never moves and the standard
+       cells 0.2 to 0.3 mW, most of them RVT, so the target exceeded all the
+       cells' leakage. The figure "power less the macros' given figures"
+       also left the macros' Liberty power in the cells' figure.
+     - high
+     - Leakage at SS is reported and not targeted. The power target counts
+       the standard cells alone, from the per-instance table.
+     - the baseline and final power records by unit with the macros apart
+       (``make power-baseline``, ``make power-target``)
+   * - P3
+     - Moving every cell with setup slack to a slower flavour also takes the
+       clock buffers, which have no setup slack of their own. The trees
+       lengthen, the top's balance is lost, the stripe's root passes 60 ps,
+       and the leaf buffers that set the stripe's port skew revert (run
+       ``stripe_route_5`` had 51.0 ps without them).
+     - high
+     - Vt swaps and downsizing touch data cells only, the clock network is
+       excluded by query, paths to and from a macro keep 45 ps, and the port
+       skew stage and the clock report run after them.
+     - ``make clock-report`` and ``make memory-paths`` on the final
+       databases; release 1.3 uses no Vt or sizing stage, as the release
+       record explains
+   * - P4
+     - The top balances its spine port registers against fixed figures of
+       release 1.1 (stripe port latency 278 ps and spine lead 25 ps in the
+       top's flow settings). A stripe tree one level shorter moves that
+       latency by 30 to 40 ps, and the spine's port registers then end that
+       far from the stripes' against the 50 ps limit, with trunk hold budgets
+       of 0 and top hold at +1.6 ps at FF.
+     - medium
+     - The latency is read from the new stripe's views and the lead from a
+       routed trial of the new top, by script, not typed in.
+     - port register skew in sign-off and ``make clock-report`` at both
+       levels, flat hold at FF (``make flat-timing``)
+   * - P5
+     - Sign-off's power covers the whole workload run of 16,928 cycles, of
+       which about 6,800 load kernels, tables and levels, once at power-up
+       in a TV. Gating savings read as a larger share over this mix than in
+       video, so 15% could be met while video power falls less.
+     - medium
+     - Each release is also measured over the run's pixel band by the
+       project's own power run at sign-off's settings, and the 15% target is
+       set there. Sign-off's whole-run figure must not rise and still gives
+       the IR drop's power.
+     - the power comparison of both releases over the pixel band from
+       9,216 to 16,926 ns (``make power-target``)

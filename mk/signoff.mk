@@ -47,9 +47,10 @@ vt-share:
 
 # Every level is built to GDS, then signed off, then judged by the project's own checks. The stripe's
 # sign-off runs beside the top's flow, and the own checks beside the top's sign-off, which needs the
-# stripe's. A failed step does not stop the others, so that one run reports every miss.
+# stripe's, and the power targets last, on both levels' sign-off reports. A failed step does not stop the
+# others, so that one run reports every miss.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := release-1.1-check views-check stripe-lef-kept flat-timing memory-paths clock-report clock-tree-kept scan-check \
+SIGNOFF_CHECKS := views-check stripe-lef-kept top-pins-kept unloaded-cells flat-timing memory-paths clock-report scan-check \
 	four-state vt-share bist-demo
 signoff:
 	@mkdir -p build/signoff; status=0; failed=""; \
@@ -65,6 +66,7 @@ signoff:
 		$(MAKE) $$check || fail $$check; \
 	done; \
 	wait $$top || fail signoff:larch_lsf; \
+	$(MAKE) power-target || fail power-target; \
 	$(MAKE) handoff || fail handoff; \
 	tail -n 3 build/signoff/lsf_stripe.log build/signoff/larch_lsf.log; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL:$$failed"; fi; \

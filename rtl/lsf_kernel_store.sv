@@ -63,18 +63,21 @@ module lsf_kernel_store
     end
   end
 
-  // staging of quarters 0 to 2
+  // staging of quarters 0 to 2, each clocked only for its own quarter
   logic [95:0] staging;
 
-  always_ff @(posedge clk) begin
-    if (kernel_packet && (quarter == 2'd0)) begin
-      staging[31:0] <= lv_data[31:0];
-    end
-    if (kernel_packet && (quarter == 2'd1)) begin
-      staging[63:32] <= lv_data[31:0];
-    end
-    if (kernel_packet && (quarter == 2'd2)) begin
-      staging[95:64] <= lv_data[31:0];
+  for (genvar q = 0; q < 3; q++) begin : g_staging
+    logic staging_clk;
+
+    lsf_clock_gate u_staging_gate (
+      .clk(clk),
+      .enable(kernel_packet && (quarter == 2'(q))),
+      .scan_en(scan_en),
+      .gated_clk(staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      staging[32*q +: 32] <= lv_data[31:0];
     end
   end
 

@@ -3,6 +3,7 @@ module lsf_level_ingest
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [1:0]                  stripe,
   input  logic                        head_valid,
   input  logic                        head_frame,
@@ -57,10 +58,6 @@ module lsf_level_ingest
   logic                   next_ready;
   logic [4:0]             loaded_window;
 
-  // window sets and their prefetched next columns
-  logic [LEVEL_BITS-1:0] levels [2][TAPS];
-  logic [LEVEL_BITS-1:0] next_column [2][4];
-
   // level read sequencer
   logic       prefetch_pending;
   logic [1:0] prefetch_step;
@@ -100,7 +97,7 @@ module lsf_level_ingest
 
   // pixel to the tile lookup
   for (genvar j = 0; j < TAPS; j++) begin : g_pixel_level
-    assign pixel_levels[LEVEL_BITS*j +: LEVEL_BITS] = levels[active_set][j];
+    assign pixel_levels[LEVEL_BITS*j +: LEVEL_BITS] = active_set ? g_set[1].levels[j] : g_set[0].levels[j];
   end
 
   assign pixel_position = {sub_position(line_offset), sub_position(column_offset)};
@@ -180,26 +177,45 @@ module lsf_level_ingest
     end
   end
 
-  // window and next column storage
-  always_ff @(posedge clk) begin
-    if (tag_valid[1] && tag_prefetch[1]) begin
-      next_column[tag_set[1]][tag_row[1]] <= word_level[tag_select[1]];
-    end
-    if (tag_valid[1] && !tag_prefetch[1] && !tag_select[1][0]) begin
-      levels[tag_set[1]][4*tag_row[1]] <= word_level[2];
-      levels[tag_set[1]][4*tag_row[1]+1] <= word_level[3];
-    end
-    if (tag_valid[1] && !tag_prefetch[1] && tag_select[1][0]) begin
-      levels[tag_set[1]][4*tag_row[1]+2] <= word_level[0];
-      levels[tag_set[1]][4*tag_row[1]+3] <= word_level[1];
-      next_column[tag_set[1]][tag_row[1]] <= word_level[2];
-    end
-    if (shift_go) begin
-      for (int y = 0; y < 4; y++) begin
-        levels[active_set][4*y] <= levels[active_set][4*y+1];
-        levels[active_set][4*y+1] <= levels[active_set][4*y+2];
-        levels[active_set][4*y+2] <= levels[active_set][4*y+3];
-        levels[active_set][4*y+3] <= next_column[active_set][y];
+  // window sets and their prefetched next columns
+  // Each set clocks only when a level word lands in it or its window shifts.
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic [LEVEL_BITS-1:0] levels [TAPS];
+    logic [LEVEL_BITS-1:0] next_column [4];
+    logic                  land;
+    logic                  shift;
+    logic                  set_clk;
+
+    assign land = tag_valid[1] && (tag_set[1] == 1'(set));
+    assign shift = shift_go && (active_set == 1'(set));
+
+    lsf_clock_gate u_set_gate (
+      .clk(clk),
+      .enable(land || shift),
+      .scan_en(scan_en),
+      .gated_clk(set_clk)
+    );
+
+    always_ff @(posedge set_clk) begin
+      if (land && tag_prefetch[1]) begin
+        next_column[tag_row[1]] <= word_level[tag_select[1]];
+      end
+      if (land && !tag_prefetch[1] && !tag_select[1][0]) begin
+        levels[4*tag_row[1]] <= word_level[2];
+        levels[4*tag_row[1]+1] <= word_level[3];
+      end
+      if (land && !tag_prefetch[1] && tag_select[1][0]) begin
+        levels[4*tag_row[1]+2] <= word_level[0];
+        levels[4*tag_row[1]+3] <= word_level[1];
+        next_column[tag_row[1]] <= word_level[2];
+      end
+      if (shift) begin
+        for (int y = 0; y < 4; y++) begin
+          levels[4*y] <= levels[4*y+1];
+          levels[4*y+1] <= levels[4*y+2];
+          levels[4*y+2] <= levels[4*y+3];
+          levels[4*y+3] <= next_column[y];
+        end
       end
     end
   end

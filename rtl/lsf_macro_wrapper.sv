@@ -69,43 +69,71 @@ module lsf_macro_wrapper #(
   logic [2:0]       compare_bg_q;
   logic             compare_inv_q;
 
+  // The command registers clock only while bist_en is high or in reset. Each is read only when
+  // bist_en_q, which follows bist_en by one cycle, is high, so it then holds what it would have taken
+  // without the gate. The enable includes the reset, so that the registers still take their reset.
+  logic bist_clk;
+
+  lsf_clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(bist_en || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(bist_clk)
+  );
+
   // Each wrapper keeps its own copy of the BIST registers in its pin channel.
   // The copies are identical, and synthesis would otherwise merge them.
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
+      bist_clear_q <= 1'b0;
+      compare_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_clear_q <= bist_clear;
+      compare_q <= bist_en_q && bist_valid_q && !bist_write_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge bist_clk) begin
+    if (!rst_n) begin
       bist_valid_q <= 1'b0;
       bist_write_q <= 1'b0;
       bist_addr_q <= '0;
-      bist_clear_q <= 1'b0;
-      compare_q <= 1'b0;
       compare_bg_q <= '0;
       compare_inv_q <= 1'b0;
     end else begin
-      bist_en_q <= bist_en;
       bist_valid_q <= bist_valid;
       bist_write_q <= bist_write;
       bist_addr_q <= bist_addr;
-      bist_clear_q <= bist_clear;
-      compare_q <= bist_en_q && bist_valid_q && !bist_write_q;
       compare_bg_q <= bist_bg;
       compare_inv_q <= bist_inv;
     end
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     bist_wd_q <= background(bist_bg, bist_inv);
   end
 
   // expected background of the word read at the last edge, with the
   // background decoded ahead so that each bit is a small OR
+  // It is loaded only in the cycle before a compare, the only cycle whose value the byte flags read.
   logic [6:0] expect_select_q;
   logic       expect_inv_q;
+  logic       expect_clk;
+
+  lsf_clock_gate u_expect_gate (
+    .clk(clk),
+    .enable((bist_en_q && bist_valid_q && !bist_write_q) || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(expect_clk)
+  );
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge expect_clk) begin
     if (!rst_n) begin
       expect_select_q <= '0;
       expect_inv_q <= 1'b0;
@@ -163,14 +191,30 @@ module lsf_macro_wrapper #(
 
   assign mismatch = rd_data ^ expected;
 
-  always_ff @(posedge clk) begin
+  // The byte flags load only for a compare, since the fail flag reads them only then.
+  logic compare_clk;
+
+  lsf_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(compare_q || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     if (!rst_n) begin
       byte_fail <= '0;
-      byte_check <= 1'b0;
     end else begin
       for (int b = 0; b < BYTES; b++) begin
         byte_fail[b] <= |mismatch[8*b +: 8];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_check <= 1'b0;
+    end else begin
       byte_check <= compare_q;
     end
   end

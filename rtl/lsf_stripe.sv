@@ -126,6 +126,7 @@ module lsf_stripe
   lsf_level_ingest u_level_ingest (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .stripe(stripe),
     .head_valid(head_valid),
     .head_frame(head_frame),
@@ -157,6 +158,7 @@ module lsf_stripe
   lsf_stripe_config u_config (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .stripe(stripe),
     .lv_valid(level_valid),
     .lv_data(level_data),

@@ -3,6 +3,7 @@ module lsf_stripe_config
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [1:0]        stripe,
   input  logic              lv_valid,
   input  logic [63:0]       lv_data,
@@ -42,6 +43,25 @@ module lsf_stripe_config
   logic [FIELD_BITS-1:0] shadow_ceiling;
   logic [FIELD_BITS-1:0] active_ceiling;
 
+  // The shadow copies clock only for a table packet and the active copies only at a swap, both also
+  // in reset so that the registers take their reset.
+  logic shadow_clk;
+  logic active_clk;
+
+  lsf_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(table_packet || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  lsf_clock_gate u_active_gate (
+    .clk(clk),
+    .enable(apply || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(active_clk)
+  );
+
   // entry n holds zone column 16S-2+n, clamped into the panel
   for (genvar n = 0; n < COLUMNS; n++) begin : g_column
     logic signed [7:0] zone;
@@ -50,67 +70,75 @@ module lsf_stripe_config
     assign zone = 8'sd16 * $signed({6'b0, stripe}) - 8'sd2 + 8'(n);
     assign clamped = (zone < 0) ? 6'd0 : ((zone > 8'sd63) ? 6'd63 : zone[5:0]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shadow_clk) begin
       if (!rst_n) begin
         shadow_column[n] <= '0;
         shadow_weight[n] <= '0;
+      end else if (table_packet && (table_select == TABLE_COLUMN) && (index == clamped)) begin
+        shadow_column[n] <= lv_data[2:0];
+        shadow_weight[n] <= lv_data[12:8];
+      end
+    end
+
+    always_ff @(posedge active_clk) begin
+      if (!rst_n) begin
         active_column[n] <= '0;
         active_weight[n] <= '0;
-      end else begin
-        if (table_packet && (table_select == TABLE_COLUMN) && (index == clamped)) begin
-          shadow_column[n] <= lv_data[2:0];
-          shadow_weight[n] <= lv_data[12:8];
-        end
-        if (apply) begin
-          active_column[n] <= shadow_column[n];
-          active_weight[n] <= shadow_weight[n];
-        end
+      end else if (apply) begin
+        active_column[n] <= shadow_column[n];
+        active_weight[n] <= shadow_weight[n];
       end
     end
   end
 
   for (genvar y = 0; y < ROWS; y++) begin : g_row
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shadow_clk) begin
       if (!rst_n) begin
         shadow_row[y] <= '0;
+      end else if (table_packet && (table_select == TABLE_ROW) && (index == 6'(y))) begin
+        shadow_row[y] <= lv_data[1:0];
+      end
+    end
+
+    always_ff @(posedge active_clk) begin
+      if (!rst_n) begin
         active_row[y] <= '0;
-      end else begin
-        if (table_packet && (table_select == TABLE_ROW) && (index == 6'(y))) begin
-          shadow_row[y] <= lv_data[1:0];
-        end
-        if (apply) begin
-          active_row[y] <= shadow_row[y];
-        end
+      end else if (apply) begin
+        active_row[y] <= shadow_row[y];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (!rst_n) begin
       shadow_shift <= '0;
+    end else if (table_packet && (table_select == TABLE_SHIFT)) begin
+      shadow_shift <= lv_data[3:0];
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    if (!rst_n) begin
       active_shift <= '0;
-    end else begin
-      if (table_packet && (table_select == TABLE_SHIFT)) begin
-        shadow_shift <= lv_data[3:0];
-      end
-      if (apply) begin
-        active_shift <= shadow_shift;
-      end
+    end else if (apply) begin
+      active_shift <= shadow_shift;
     end
   end
 
   // field ceiling of this stripe's stream
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (!rst_n) begin
       shadow_ceiling <= '1;
+    end else if (table_packet && (table_select == TABLE_CEILING) && (index == 6'(stripe))) begin
+      shadow_ceiling <= lv_data[FIELD_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    if (!rst_n) begin
       active_ceiling <= '1;
-    end else begin
-      if (table_packet && (table_select == TABLE_CEILING) && (index == 6'(stripe))) begin
-        shadow_ceiling <= lv_data[FIELD_BITS-1:0];
-      end
-      if (apply) begin
-        active_ceiling <= shadow_ceiling;
-      end
+    end else if (apply) begin
+      active_ceiling <= shadow_ceiling;
     end
   end
 

@@ -146,9 +146,12 @@ def stripe(args):
         width, height = sizes[master]
         area += width * height
 
-    # core at the starting utilization, long side north to south on the spine edge
-    core_width = snap(math.sqrt(area / UTILIZATION / ASPECT), SITE_WIDTH, mode="ceil")
-    core_height = snap(core_width * ASPECT, 2 * ROW_HEIGHT, mode="ceil")
+    # core at the starting utilization, long side north to south on the spine edge, or as given
+    if args.core:
+        core_width, core_height = args.core
+    else:
+        core_width = snap(math.sqrt(area / UTILIZATION / ASPECT), SITE_WIDTH, mode="ceil")
+        core_height = snap(core_width * ASPECT, 2 * ROW_HEIGHT, mode="ceil")
     x0 = y0 = CORE_MARGIN
     x1, y1 = x0 + core_width, y0 + core_height
     die = (0.0, 0.0, x1 + CORE_MARGIN, y1 + CORE_MARGIN)
@@ -323,6 +326,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--stripe-mk")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the stripe's core in um, in place of the size from the netlist's area")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     stripe(args) if args.level == "stripe" else top(args)

@@ -6,12 +6,6 @@ synth = "build/flow/lsf_stripe/results/1_2_yosys.v"
 odb = "build/flow/lsf_stripe/results/6_final.odb"
 gds = "build/flow/lsf_stripe/results/6_final.gds"
 
-# Release 1.2 is a functional ECO on the final database of release 1.1, rebuilt by make release-1.1.
-# The clock trees gain the new registers as sinks, so make clock-tree-kept holds their cells instead.
-[frozen]
-start = "build/flow/release_1.1/lsf_stripe/results/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_array.sv", "tb/models/fakeram_256x128.sv"]
@@ -54,3 +48,9 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 6
+
+# Release 1.3 lowers power at the same function: sign-off's power over the whole workload run may not
+# rise above that of release 1.2 (run signoff_5).
+[[goal]]
+figure = "power_mw"
+max = 71.39

@@ -83,14 +83,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 35 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# The mean clock latency of the stripe's port registers from its clock pin at the slow corner, from
-# the stripe's sign-off (port_skew, 277.6 ps in run stripe_eco_1). The stripe's slow view bounds
-# it by its clock tree's shortest and longest paths, 196 and 327 ps.
-export LSF_STRIPE_PORT_LATENCY = 278
-# The routed top of run top_route_7 read the spine's port registers 34 ps later against the stripes'
-# than the placement estimate had, 40 ps behind them at the slow corner against the limit of 50 ps.
-# The spine's port registers are therefore balanced 25 ps ahead of the stripes' in the estimate.
-export LSF_SPINE_CLOCK_LEAD = 25
+# The clock balance reads the stripe's port register latency, measured on its views, and the spine's
+# lead, measured on a routed trial of the top, from these files (mk/top_balance.mk).
+export LSF_STRIPE_PORT_LATENCY_FILE ?= $(LSF_STRIPE_VIEWS)/lsf_stripe_port_latency.txt
+export LSF_SPINE_CLOCK_LEAD_FILE ?= $(LSF_BUILD)/larch_lsf_trial/spine_clock_lead.txt
 
 # The stripes' inputs limit slew to 320 ps, and extraction read the spine's nets to the four stripes'
 # lv_data pins at up to 380 ps after a repair with a margin of 20%, so the margin is 30%.

@@ -63,19 +63,22 @@ dict for {tap pins} $tap_pins {
 puts "tap delay buffers: $inserted in $round rounds"
 
 # spine and stripe balance
-# The stripes' port registers are clocked LSF_STRIPE_PORT_LATENCY ps after the stripe's clock pin at
-# the slow corner, the mean of the stripe's own sign-off. Buffers ahead of the earlier of the two
-# roots delay its side alike, until the mean arrival of the spine's port registers is within half a
-# buffer of LSF_SPINE_CLOCK_LEAD ps ahead of the stripes' port registers. Both levels' port budgets
-# count from these registers.
-set spine_port_registers [get_cells -of_objects [concat \
-  [get_fanout -from [get_ports -filter "direction == input" {lk_* st_* fs_*}] -endpoints_only -flat] \
-  [get_fanin -to [get_ports -filter "direction == output" {lk_* st_* fs_*}] -startpoints_only -flat]]]
-set spine_port_clocks [get_pins -of_objects $spine_port_registers -filter "lib_pin_name == CLK"]
-set stripe_clocks [get_pins -of_objects [get_cells -filter "ref_name == lsf_stripe" *] -filter "lib_pin_name == clk"]
+# The stripes' port registers are clocked the stripe's port register latency after the stripe's clock
+# pin at the slow corner, as scripts/stripe_port_latency.tcl measures it on the stripe's views. The
+# spine's port registers are those that exchange data with the stripes, as in the clock report.
+# Buffers ahead of the earlier of the two roots delay its side alike, until the mean arrival of the
+# spine's port registers is within half a buffer of the spine's lead ahead of the stripes'. The lead
+# is what routing moved the spine's port registers against the stripes' in a trial of the top
+# (scripts/spine_lead.tcl), so that the two come out level after routing.
+source $::env(LSF_ROOT)/flow/larch_lsf/clock_balance.tcl
+set ::stripe_port_latency [balance_figure LSF_STRIPE_PORT_LATENCY_FILE]
+set ::spine_clock_lead [balance_figure LSF_SPINE_CLOCK_LEAD_FILE]
+puts [format "clock balance: stripe port latency %.1f ps, spine lead %.1f ps" $::stripe_port_latency $::spine_clock_lead]
+set spine_port_clocks [spine_port_clock_pins]
+set stripe_clocks [stripe_clock_pins]
 proc balance {spine_port_clocks stripe_clocks} {
-  return [expr {[mean_arrival $spine_port_clocks] - [mean_arrival $stripe_clocks] - $::env(LSF_STRIPE_PORT_LATENCY) \
-    + $::env(LSF_SPINE_CLOCK_LEAD)}]
+  return [expr {[mean_arrival $spine_port_clocks] - [mean_arrival $stripe_clocks] - $::stripe_port_latency \
+    + $::spine_clock_lead}]
 }
 set start [balance $spine_port_clocks $stripe_clocks]
 set root [expr {$start < 0 ? "clkbuf_spine_root" : "clkbuf_stripe_root"}]

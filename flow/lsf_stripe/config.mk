@@ -58,6 +58,10 @@ export PRE_CTS_TCL = $(LSF_ROOT)/flow/lsf_stripe/pre_cts.tcl
 export POST_CTS_TCL = $(LSF_ROOT)/flow/lsf_stripe/post_cts.tcl
 export LSF_FLOW_SDC = $(LSF_ROOT)/flow/lsf_stripe/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# The port registers' mean clock arrival at the slow corner after clock tree synthesis, in the
+# placement estimate: release 1.2's routed 277.7 ps (run signoff_5) and the 26.7 ps by which the
+# estimate of release 1.1 lay above its routed figure (302.9 against 276.2 ps).
+export LSF_PORT_ARRIVAL_ESTIMATE = 304.4
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The gated write clock of level buffer 1 reached its sinks over 34 um leaf nets in clusters of
 # 24, and one clock pin read 61.5 ps of slew at the typical corner against 60. Smaller clusters

@@ -16,43 +16,7 @@ source $::env(LSF_ROOT)/constraints/lsf_stripe_func.sdc
 set_propagated_clock [all_clocks]
 report_wns
 
-# port registers: those timed from an input or to an output
-proc port_registers {} {
-  set clock_pins {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-    if {[llength [get_pins -quiet $register/CLK]] == 1} {
-      lappend clock_pins $register/CLK
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set start [get_full_name [get_property $path startpoint]]
-    if {[llength [get_pins -quiet $start]] == 1 && [string match */CLK $start]} {
-      lappend clock_pins $start
-    }
-  }
-  return [lsort -unique $clock_pins]
-}
-
-proc arrivals {clock_pins} {
-  set rows {}
-  foreach name $clock_pins {
-    set pin [get_pins $name]
-    if {$pin eq ""} continue
-    lappend rows [list $name [get_property $pin arrival_max_rise]]
-  }
-  return $rows
-}
-
-proc report_spread {label rows} {
-  set sum 0.0
-  foreach row $rows { set sum [expr {$sum + [lindex $row 1]}] }
-  set mean [expr {$sum / [llength $rows]}]
-  set worst 0.0
-  foreach row $rows { set worst [expr {max($worst, abs([lindex $row 1] - $mean))}] }
-  puts [format "%s: %d port registers, mean arrival %.1f ps, farthest %.1f ps from it" $label [llength $rows] $mean $worst]
-  return $mean
-}
+source $::env(LSF_ROOT)/flow/lsf_stripe/port_registers.tcl
 
 set clock_pins [port_registers]
 set rows [arrivals $clock_pins]

@@ -133,5 +133,40 @@ source $::env(LSF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# port register arrival
+# The SoC clocks its registers that face the stripe's ports to the arrival of the released stripe,
+# so the port registers keep it. The tree builder delays the register tree by a chain of buffers
+# ahead of its root until that tree matches the latest clock gate's branch. Buffers of the chain are
+# taken out, the one nearest the root first, while the port registers' mean arrival in this
+# estimate lies more than half a buffer's delay above LSF_PORT_ARRIVAL_ESTIMATE ps. The gated
+# branches then arrive later than the ungated registers, and the timing repair below answers for it.
+source $::env(LSF_ROOT)/flow/lsf_stripe/port_registers.tcl
+set port_clock_pins [port_registers]
+set target $::env(LSF_PORT_ARRIVAL_ESTIMATE)
+set mean [report_spread "tree built" [arrivals $port_clock_pins]]
+set removed 0
+while {1} {
+  set root_net [[[$block findInst clkbuf_regs_0_core_clk] findITerm A] getNet]
+  set delay [[$root_net getFirstOutput] getInst]
+  if {![string match delaybuf* [$delay getName]]} break
+  set input_net [[$delay findITerm A] getNet]
+  set step [expr {[get_property [get_pins [$delay getName]/Y] arrival_max_rise] \
+    - [get_property [get_pins [$delay getName]/A] arrival_max_rise]}]
+  if {$mean - $target <= $step / 2} break
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $root_net
+  incr removed
+  estimate_parasitics -placement
+  set mean [report_spread "delay buffer taken out" [arrivals $port_clock_pins]]
+}
+puts [format "delay buffers taken out ahead of the register tree: %d, port registers' mean arrival %.1f ps against %.1f" \
+  $removed $mean $target]
+
 set clock_slew_target 45.0
 source $::env(LSF_ROOT)/flow/post_cts_repair.tcl
