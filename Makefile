@@ -131,8 +131,14 @@ LAYOUT_HEATMAPS ?= 0
 layout_picture = LAYOUT_ODB=$(1) LAYOUT_PNG=$(2) LAYOUT_HEATMAPS=$(LAYOUT_HEATMAPS) LAYOUT_MARKED=$(3) \
 	xvfb-run -a openroad -gui -no_splash $(LSF_ROOT)/scripts/layout_image.tcl
 
+# The stripe's clock gates are marked in a picture of their own. The GUI ends with status 0
+# whatever the script's exit, so that picture is removed first and must be written again.
 pictures:
-	$(call layout_picture,$(STRIPE)/results/6_final.odb,runs/stripe_routed.png,$(STRIPE)/results/eco_cells.txt)
+	CLOCK_GATES_ODB=$(STRIPE)/results/6_final.odb CLOCK_GATES_LIST=$(STRIPE)/results/clock_gates.txt \
+		openroad -no_init -no_splash -threads 1 -exit $(LSF_ROOT)/scripts/clock_gate_list.tcl
+	rm -f runs/stripe_routed_clock_gates.png
+	$(call layout_picture,$(STRIPE)/results/6_final.odb,runs/stripe_routed.png,$(STRIPE)/results/clock_gates.txt)
+	test -s runs/stripe_routed_clock_gates.png || { echo "pictures: the stripe's clock gates are not drawn"; exit 1; }
 	$(call layout_picture,$(TOP)/results/6_final.odb,runs/top_routed.png)
 
 # the test command: the model's unit tests, then the bench on the RTL through sign-off at both levels
@@ -152,3 +158,4 @@ clean-flow:
 -include mk/kept.mk
 -include mk/power.mk
 -include mk/top_balance.mk
+-include mk/gates.mk

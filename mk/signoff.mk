@@ -51,7 +51,7 @@ vt-share:
 # others, so that one run reports every miss.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := views-check stripe-lef-kept top-pins-kept unloaded-cells flat-timing memory-paths clock-report scan-check \
-	four-state vt-share bist-demo
+	four-state vt-share bist-demo gate-activity
 signoff:
 	@mkdir -p build/signoff; status=0; failed=""; \
 	fail() { status=1; failed="$$failed $$1"; }; \

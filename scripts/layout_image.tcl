@@ -17,17 +17,27 @@ set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box 
 set resolution [expr {[lindex $area 2] / 700.0}]
 save_image -area $area -resolution $resolution $::env(LAYOUT_PNG)
 
-# The cells that an ECO added, listed one name a line, in a picture of their own without wires.
+# The cells of a list, one instance name a line, in a picture of their own without wires, named
+# after the list. A name that the database does not hold stops the picture.
 if {[info exists ::env(LAYOUT_MARKED)] && $::env(LAYOUT_MARKED) ne ""} {
   set listing [open $::env(LAYOUT_MARKED)]
-  set block [ord::get_db_block]
-  foreach name [split [string trim [read $listing]] "\n"] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { gui::highlight_inst $name 0 }
-  }
+  set names [split [string trim [read $listing]] "\n"]
   close $listing
+  if {[llength $names] == 0} {
+    puts "layout_image: $::env(LAYOUT_MARKED) lists no cell"
+    exit 1
+  }
+  set block [ord::get_db_block]
+  foreach name $names {
+    if {[$block findInst $name] eq "NULL"} {
+      puts "layout_image: $name of $::env(LAYOUT_MARKED) is not in $::env(LAYOUT_ODB)"
+      exit 1
+    }
+    gui::highlight_inst $name 0
+  }
   gui::set_display_controls "Shape Types/Routing/*" visible false
-  save_image -area $area -resolution $resolution [file rootname $::env(LAYOUT_PNG)]_eco_cells.png
+  save_image -area $area -resolution $resolution \
+    [file rootname $::env(LAYOUT_PNG)]_[file rootname [file tail $::env(LAYOUT_MARKED)]].png
   gui::set_display_controls "Shape Types/Routing/*" visible true
 }
 
