@@ -167,6 +167,7 @@ while {1} {
 }
 puts [format "delay buffers taken out ahead of the register tree: %d, port registers' mean arrival %.1f ps against %.1f" \
   $removed $mean $target]
+source $::env(LSF_ROOT)/flow/lsf_stripe/port_skew.tcl
 
 set clock_slew_target 45.0
 source $::env(LSF_ROOT)/flow/post_cts_repair.tcl

@@ -1,0 +1,64 @@
+# port register skew
+# A third of the registers sit behind clock gates, so the register tree is sparser than in release
+# 1.2, and the long-net split above puts up to three more buffers on some of its branches. Each port
+# register whose arrival in the placement estimate lies more than port_skew_window ps from the
+# target moves to the ungated leaf net within port_skew_reach um whose registers arrive nearest the
+# target, if that net has fewer than 24 registers. Moving a sink adds no buffer, and the leaf nets
+# keep their drivers.
+set port_skew_window 15.0
+set port_skew_reach 60.0
+
+proc leaf_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![ungated $net]} continue
+    set clock_pins {}
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$sink getInst] getMaster] getName]]} {
+        lappend clock_pins [$sink getInst]
+      }
+    }
+    if {[llength $clock_pins] == 0} continue
+    set sum 0.0
+    foreach register $clock_pins {
+      set sum [expr {$sum + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+    }
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net [expr {$sum / [llength $clock_pins]}] $x $y [llength $clock_pins]]
+  }
+  return $leaves
+}
+
+set leaves [leaf_nets]
+set moved 0
+foreach row [arrivals $port_clock_pins] {
+  lassign $row name arrival
+  if {abs($arrival - $target) <= $port_skew_window} continue
+  set register [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+  lassign [$register getLocation] register_x register_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net mean x y count
+    set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $port_skew_reach || $count >= 24} continue
+    set score [expr {abs($mean - $target)}]
+    if {$score < abs($arrival - $target) - 5.0 && ($best eq "" || $score < $best_score)} {
+      set best $leaf
+      set best_score $score
+    }
+  }
+  if {$best eq ""} continue
+  set net [lindex $best 0]
+  set clock_pin [$register findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  set index [lsearch -exact $leaves $best]
+  lset leaves $index 4 [expr {[lindex $best 4] + 1}]
+  incr moved
+  puts [format "port register %s from %s (%.1f ps) to %s (%.1f ps)" $name [$old_net getName] $arrival [$net getName] [lindex $best 1]]
+}
+estimate_parasitics -placement
+set mean [report_spread "port registers moved: $moved" [arrivals $port_clock_pins]]
