@@ -86,9 +86,9 @@ release_1_2_checkout_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u LSF_ROOT 
 	-u LSF_TOP_RTL -u LSF_STRIPE_VIEWS -u LSF_STRIPE_NETLIST -u LSF_STRIPE_SPEF -u LSF_TOP_NETLIST -u LSF_TOP_SPEF \
 	$(MAKE) --no-print-directory -C $(RELEASE_1_2_CHECKOUT) NUM_CORES=$(RELEASE_1_2_CORES)
 
-# The synthesized netlists carry the checkout's path in their src attributes, so they are left out of
-# the list; the databases do not carry it.
-release_1_2_level_files = $(1)/floorplan.mk $(1)/floorplan.tcl $(1)/results/1_2_yosys.sdc $(1)/results/eco_patch.tcl \
+# The synthesized netlists carry the checkout's path in their src attributes and the ECO patch in its
+# first line, so they are left out of the list; the databases do not carry it.
+release_1_2_level_files = $(1)/floorplan.mk $(1)/floorplan.tcl $(1)/results/1_2_yosys.sdc \
 	$(addprefix $(1)/results/6_final.,odb v def spef gds) $(addprefix $(1)/views/,$(call view_files,$(1)))
 RELEASE_1_2_FILES = $(call release_1_2_level_files,lsf_stripe) lsf_stripe/views/lsf_stripe.spef \
 	larch_lsf/lsf_stripe_stub.v $(call release_1_2_level_files,larch_lsf)
