@@ -44,3 +44,39 @@ proc report_spread {label rows} {
   puts [format "%s: %d port registers, mean arrival %.1f ps, farthest %.1f ps from it" $label [llength $rows] $mean $worst]
   return $mean
 }
+
+# registers reached from each port but the clock, the scan ports and bist_en through logic alone,
+# as sign-off counts port registers; found on the database, since the timer's fanin search crashed
+# in a routed session
+proc is_register {instance} {
+  return [expr {[$instance findITerm CLK] ne "NULL" && ![string match ICG* [[$instance getMaster] getName]]}]
+}
+proc port_register_pins {} {
+  set port_side [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(clk|scan_|bist_en$)} [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward != [$iterm isInputSignal]} continue
+        set instance [$iterm getInst]
+        if {[[$instance getMaster] isBlock]} continue
+        if {[is_register $instance]} {
+          dict set port_side [$instance getName] [get_pins "[$instance getName]/CLK"]
+          continue
+        }
+        foreach other [$instance getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND CLOCK}} continue
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+        }
+      }
+    }
+  }
+  return [dict values $port_side]
+}

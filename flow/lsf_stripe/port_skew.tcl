@@ -4,7 +4,7 @@
 # register whose arrival in the placement estimate lies more than port_skew_window ps from the
 # target moves to the ungated leaf net within port_skew_reach um whose registers arrive nearest the
 # target, if that net has fewer than 24 registers. Moving a sink adds no buffer, and the leaf nets
-# keep their drivers.
+# keep their drivers. The port registers are those that port_register_pins finds.
 set port_skew_window 15.0
 set port_skew_reach 60.0
 
@@ -31,9 +31,10 @@ proc leaf_nets {} {
   return $leaves
 }
 
+set skew_clock_pins [lmap pin [port_register_pins] {get_full_name $pin}]
 set leaves [leaf_nets]
 set moved 0
-foreach row [arrivals $port_clock_pins] {
+foreach row [arrivals $skew_clock_pins] {
   lassign $row name arrival
   if {abs($arrival - $target) <= $port_skew_window} continue
   set register [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
@@ -61,4 +62,5 @@ foreach row [arrivals $port_clock_pins] {
   puts [format "port register %s from %s (%.1f ps) to %s (%.1f ps)" $name [$old_net getName] $arrival [$net getName] [lindex $best 1]]
 }
 estimate_parasitics -placement
-set mean [report_spread "port registers moved: $moved" [arrivals $port_clock_pins]]
+report_spread "port registers moved: $moved" [arrivals $skew_clock_pins]
+set mean [report_spread "port registers of the flow's constraints" [arrivals $port_clock_pins]]

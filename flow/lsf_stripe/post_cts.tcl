@@ -133,6 +133,21 @@ source $::env(LSF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan inputs
+# Sign-off wants a buffer between each port and its logic. A scan input whose first flop needed no
+# hold buffer met the flop's pin directly in a development run, so each gets a buffer at its pin.
+set scan_index 0
+foreach port [get_ports scan_in*] {
+  set bterm [sta::sta_to_db_port $port]
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name scan_in_buffer_$scan_index -net_name scan_in_net_$scan_index
+  incr scan_index
+}
+estimate_parasitics -placement
+
 # port register arrival
 # The SoC clocks its registers that face the stripe's ports to the arrival of the released stripe,
 # so the port registers keep it. The tree builder delays the register tree by a chain of buffers
@@ -168,6 +183,7 @@ while {1} {
 puts [format "delay buffers taken out ahead of the register tree: %d, port registers' mean arrival %.1f ps against %.1f" \
   $removed $mean $target]
 source $::env(LSF_ROOT)/flow/lsf_stripe/port_skew.tcl
+source $::env(LSF_ROOT)/flow/lsf_stripe/register_mean.tcl
 
 set clock_slew_target 45.0
 source $::env(LSF_ROOT)/flow/post_cts_repair.tcl
