@@ -7,13 +7,31 @@ around it needs to place, supply, clock, time and test it. The ports, packets
 and registers are specified in the interface document, and the function,
 floorplan and clocking in the specification.
 
-Each figure names the run that made it. Most come from run ``signoff_2``, the
-clean ``make signoff`` at commit d7ca629, whose stripe has the netlist of run
-``stripe_eco_1`` and whose top has that of run ``top_route_9``. Release 1.2
-keeps that layout's outline, pins, supply grid and clock tree buffers, and
-the figures that its ECO changed (clock arrivals, the models' clock tree
-paths, drop, power, scan chain lengths and memory-path slack) come from its
-run of record, ``signoff_5`` at commit 93d2069.
+The signed-off release is 1.2, from its run of record ``signoff_5`` at
+commit 93d2069. Release 1.3 is not signed off. Its figures in these notes
+come from its run of record, ``signoff_6``, the clean ``make signoff`` at
+commit 6bb79ae, which failed. Sign-off failed at the stripe on the port
+register skew (77.0 ps at SS and 54.8 ps at TT against 50 ps, because the
+gated registers pull the mean of all registers late), on a hold miss of
+2.5 ps at FF from ``scan_in[1]`` and on ``scan_in[10]``, which meets logic
+without a port buffer. At the top it failed on a hold miss of 1.4 ps in shift
+mode at FF from ``tst_si[51]`` and on one M6 short between net85 and
+``u_stripe0``. Of the project's own checks, flat timing missed setup by
+51.3 ps at SS, the clock report found 61.2 ps of clock slew at SS at the
+``stripe[0]`` registers of each stripe against 60 ps and the top's port
+registers 14.0 ps later than release 1.2's at SS against 10 ps, the stripe's
+abstract differs from release 1.2's in its obstructions, and the unloaded
+cells check found one cell without a load in the stripe. The top's DRC was
+clean, the scan shift of all 52 chains passed, and the power targets passed.
+
+Release 1.3 is to replace release 1.2 without a change at its boundary. It
+is implemented again from the RTL and keeps release 1.2's outline, pins, pin
+order, supply grid, port timing and the clock arrival at its port registers.
+Each figure names the run that made it. Outline, pins and supply grid come
+from run ``signoff_2``, the clean ``make signoff`` at commit d7ca629, whose
+layout releases 1.2 and 1.3 keep. The figures that the new layout of
+release 1.3 sets (clock arrivals, the models' clock tree paths, drop, power,
+scan chain lengths and memory-path slack) are those of run ``signoff_6``.
 Figures that rest on the fakeram macros' typical-only views are estimates, as
 the last section states.
 
@@ -30,7 +48,8 @@ Every signal pin is on M5, on the north or the south edge. There are 208
 pins on the north edge, 1.296 um apart from x = 15.756 um to 284.028 um, and 65
 on the south edge, 4.128 um apart from x = 17.772 um to 281.964 um. Positions
 are measured from the south-west corner. The order below is the one that the
-floorplan script writes, and that of run ``signoff_2``.
+floorplan script writes, and that of run ``signoff_2``, which releases 1.2 and
+1.3 keep (``make top-pins-kept``).
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +99,8 @@ static drop budget of the requirements, 2% of the supply, is shared as 0.4%
 inside a stripe and 1.6% at the top. The top's share holds only with supply
 bumps on M9 no more than 40 um apart in both directions over the whole
 outline, for each rail, because the block draws about 2.2 W/mm2 (289.7 mW in
-0.130 mm2, the estimate below).
+0.130 mm2 in release 1.2, an estimate). Release 1.3 draws 274.1 mW, about
+2.1 W/mm2 (run ``signoff_6``, an estimate).
 
 .. list-table::
    :header-rows: 1
@@ -104,14 +124,15 @@ outline, for each rail, because the block draws about 2.2 W/mm2 (289.7 mW in
        both directions on each rail, the VSS grid offset by half a pitch
      - ``signoff/larch_lsf.bumps.toml``, written from the top's database
    * - static drop, stripe
-     - 0.20% (limit 0.4%)
-     - sign-off of ``signoff_5``, estimate
+     - 0.20% on VDD and on VSS (limit 0.4%)
+     - sign-off of ``signoff_6``, estimate
    * - static drop, top
-     - 1.31% on VDD and 1.16% on VSS of 0.70 V (limit 1.6%)
-     - sign-off of ``signoff_5``, estimate
+     - 1.23% on VDD and 1.10% on VSS of 0.70 V (limit 1.6%)
+     - sign-off of ``signoff_6``, estimate
    * - power for the drop analysis
-     - 289.7 mW in all, 71.4 mW a stripe
-     - sign-off of ``signoff_5``, estimates
+     - 274.1 mW in all (the top's own cells 4.1 mW and four stripes),
+       67.5 mW a stripe
+     - sign-off of ``signoff_6``, estimates
 
 For the drop analysis a fakeram_256x128 draws 5 mW and a fakeram_256x64
 3 mW, the figures of the requirements.
@@ -129,38 +150,72 @@ and 0 in function and BIST.
 Every port of the level link, the stripe timing and the field streams is
 registered at its pin, in the north head for the level link and in the south
 head for the stripe timing and the field streams. The port budgets are
-counted from the mean arrival of the clock at those registers, so the SoC
-clocks its own registers that face the block that much later than the
-block's ``clk`` pin.
+counted from the mean clock arrival at the spine's registers, all of the
+top's own registers and not only those at the ports, so the SoC clocks its
+own registers that face the block that much later than the block's ``clk``
+pin. The SoC has been balanced to the figures of release 1.2, and release 1.3
+keeps both the spine's mean and the mean of the port registers within 10 ps
+of them at SS, TT and FF, which ``make clock-report`` checks. The arrivals
+are taken midway between early and late, as the constraints take them.
 
-.. list-table::
+.. list-table:: Clock arrival after the ``clk`` pin, func mode (ps)
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 46 18 18 18
 
-   * - clock arrival after the ``clk`` pin (ps, func mode)
+   * - figure
      - SS
      - TT
      - FF
-     - source
-   * - the top's port registers, mean
+   * - the spine's registers, mean, from which the port budgets count,
+       release 1.2
      - 629.2
      - 467.1
      - 373.0
-     - sign-off of ``signoff_5``
-   * - every register of both levels, mean
-     - 703.0
-     - 524.8
-     - 422.1
-     - ``make clock-report``, ``signoff_5``
-   * - every register of both levels, earliest to latest
-     - 639.6 to 779.3
-     - 476.2 to 579.9
-     - 381.7 to 469.2
-     - ``make clock-report``, ``signoff_5``
+   * - the same, release 1.3
+     - 637.2
+     - 471.4
+     - 375.5
+   * - the top's port registers, mean, release 1.2
+     - 617.5
+     - 460.1
+     - 368.8
+   * - the same, release 1.3
+     - 631.5, 14.0 later than release 1.2 (limit 10)
+     - 469.1
+     - 375.4
+   * - every register of both levels, mean, release 1.3
+     - 744.1
+     - 551.6
+     - 440.6
+   * - every register of both levels, earliest to latest, release 1.3
+     - 642.4 to 828.7
+     - 478.2 to 613.9
+     - 382.8 to 491.0
 
-The top's port registers lie within 29.1 ps of their mean at SS, against the
-limit of 50 ps. The specification's section on clock trees describes the
-distribution that gives these figures.
+The figures of release 1.2 are those of run ``signoff_5``. The spine's mean
+equals sign-off's clock arrival, and the port registers' mean is the clock
+report's on the build of that run. The port registers are the 164 registers
+that take data from, or drive, the level link, the stripe timing and the
+field streams. The spine's 1,257 registers include them. The notes of
+release 1.2 gave 629.2, 467.1 and 373.0 ps as the mean of the port registers.
+They are the spine's mean, and the port registers arrive 11.7 ps earlier at
+SS. Inside the block the stripes' port registers are held within 10 ps of
+release 1.2's as well (261.0, 194.4 and 156.2 ps after the stripe's ``clk``
+pin at SS, TT and FF in run ``signoff_5``).
+
+The figures of release 1.3 are the clock report's on the build of run
+``signoff_6``. There the spine's mean is 8.0, 4.3 and 2.5 ps later than in
+release 1.2 at SS, TT and FF, and the port registers' mean 14.0, 9.0 and
+6.5 ps later. The port registers at SS miss the limit of 10 ps, and the clock
+report fails on them. The stripes' port registers arrive 261.0, 194.4 and
+156.3 ps after the stripe's ``clk`` pin in that run. The other registers of
+release 1.3's stripe arrive later than release 1.2's (312.9 against 279.5 ps
+at SS, as their mean), because its clock gates clock most of them.
+
+In run ``signoff_6`` the top's port registers lie within 32.8 ps of the
+mean of the top's registers at SS, against the limit of 50 ps, and the top's
+sign-off passes its clock checks at every corner. The specification's
+section on clock trees describes the distribution that gives these figures.
 
 ``rst_n`` may be asserted and released asynchronously. It reaches a
 two-stage synchronizer in the spine and then every register as a synchronous
@@ -173,8 +228,8 @@ Port timing
 -----------
 
 The budgets below are what the block's constraints leave to the SoC, as
-external input and output delays from the mean clock arrival at the port
-registers. The hold budget is 0 on every port.
+external input and output delays from the mean clock arrival at the spine's
+registers (section Clocks and resets). The hold budget is 0 on every port.
 
 .. list-table::
    :header-rows: 1
@@ -257,13 +312,13 @@ inverted.
      - value
      - source
    * - stripe chains
-     - 441 to 451 flops
-     - ``signoff_5``
+     - 448 to 449 flops
+     - scan chain report of ``signoff_6``
    * - spine chains
      - 314 flops each
-     - ``signoff_5``
+     - scan chain report of ``signoff_6``
    * - one load or unload at 100 MHz
-     - 451 cycles, 4.51 us
+     - 449 cycles, the longest chain, 4.49 us
      -
 
 ``tst_scan_en`` is held constant in every mode of the constraints, and only
@@ -377,10 +432,10 @@ cells and wires.
 The stripe has no mode pin, and the clock on its ``clk`` pin is named at the
 top, so its models serve the core clock and the scan clock alike. The top's
 shift models are its core-clock models moved by the scan clock's longer path
-to the clock mux, about 26 ps at SS and 20 ps at FF. In them, ``tst_si``
-needs -438 to -114 ps of setup and 174 to 477 ps of hold at SS, and
-``tst_so`` follows ``scan_clk`` by 778 to 1,130 ps at SS and 461 to 686 ps at
-FF without load (run ``signoff_3``).
+to the clock mux, about 26 ps at SS and 20 ps at FF in run ``signoff_3``. In
+the models of release 1.3 (run ``signoff_6``), ``tst_si`` needs -489 to
+-212 ps of setup and 272 to 526 ps of hold at SS, and ``tst_so`` follows
+``scan_clk`` by 767 to 1,249 ps at SS and 456 to 752 ps at FF without load.
 
 The top's models are written from the flat design of both levels, the top's
 netlist and SPEF with the stripe's netlist and SPEF under each of its four
@@ -392,39 +447,67 @@ after the pin, and its ``max_clock_tree_path`` arc the latest. Like every
 other arc of the models, both hold for an ideal edge at the pin and carry no
 on-chip variation.
 
-.. list-table:: Clock tree path of the top's models, rising and falling edge,
-   written from the final databases of run ``signoff_5``
+.. list-table:: Clock tree path of the top's models, rising and falling edge
+   (ps), release 1.2 from the final databases of run ``signoff_5`` and
+   release 1.3 from those of run ``signoff_6``
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 16 20 18 18
 
-   * - arc (ps)
+   * - arc
+     - release
      - SS
      - TT
      - FF
    * - ``clk``, min
+     - 1.2
      - 584.9 / 644.8
      - 437.0 / 461.5
      - 351.3 / 361.4
+   * - ``clk``, min
+     - 1.3
+     - 591.1 / 655.1
+     - 441.0 / 466.9
+     - 353.7 / 363.9
    * - ``clk``, max
+     - 1.2
      - 736.3 / 807.6
      - 548.3 / 582.8
      - 444.0 / 459.6
+   * - ``clk``, max
+     - 1.3
+     - 783.5 / 860.4
+     - 580.8 / 613.5
+     - 464.9 / 478.9
    * - ``scan_clk`` (shift models), min
+     - 1.2
      - 608.4 / 672.6
      - 457.2 / 484.8
      - 369.3 / 382.2
+   * - ``scan_clk`` (shift models), min
+     - 1.3
+     - 620.3 / 688.4
+     - 466.5 / 495.3
+     - 377.0 / 390.2
    * - ``scan_clk`` (shift models), max
+     - 1.2
      - 761.6 / 837.2
      - 569.8 / 607.5
      - 463.0 / 481.6
+   * - ``scan_clk`` (shift models), max
+     - 1.3
+     - 814.9 / 896.0
+     - 608.0 / 643.9
+     - 489.6 / 506.8
 
 ``make views-check`` holds the rising edge's minimum and maximum at each
-corner within 0.5 ps of the earliest and latest arrival at the 22,861
-register and macro clock pins of both levels, found as the clock report
-finds them and timed with the models' own constraints, and all four figures
-within 0.5 ps of the clock latency that the timer reports for the same flat
-design. The clock report's figures in the section on clocks and resets are
-later (639.6 to 779.3 ps at SS), because the report gives the late arrival
+corner within 0.5 ps of the earliest and latest arrival at the register and
+macro clock pins of both levels (22,837 pins in run ``signoff_6``), found as
+the clock
+report finds them and timed with the models' own constraints, and all four
+figures within 0.5 ps of the clock latency that the timer reports for the
+same flat design. The clock report's earliest and latest arrivals in the
+section on clocks and resets are later, because the report gives the late
+arrival
 at every register with the sign-off constraints, which drive ``clk`` from a
 BUFx4 cell and add 5% to every delay of a late path. An SoC that balances
 its clock against the models adds its own driver's delay at the pin and its
@@ -438,8 +521,9 @@ requirements rather than by a view. These figures rest on them and are
 estimates:
 
 - every setup and hold slack of a path into or out of a macro, at both levels
-  and in flat timing, and so the memory-path slack (78.2 ps out of a level
-  macro and 145.8 ps into a kernel macro at SS, ``signoff_5``);
+  and in flat timing, and so the memory-path slack (216.9 ps out of a kernel
+  macro, 224.4 ps out of a level macro and 181.5 ps into a kernel macro at
+  SS, run ``signoff_6``);
 - the clock arrival at the macros' clock pins and the share of the insertion
   delay that their pin load adds;
 - the power and the static drop figures above.

@@ -168,13 +168,15 @@ Units
    * - level ingest
      - stripe
      - line and column counters, 4 x 4 window in flops, prefetched next
-       column, a second window set for the first window of the next line
+       column, a second window set for the first window of the next line,
+       each set behind a clock gate
    * - zone-level store
      - stripe
      - two fakeram_256x64, one level set each, 216 words used
    * - kernel store
      - stripe
-     - six fakeram_256x128 holding 24 kernels, write staging register
+     - six fakeram_256x128 holding 24 kernels, write staging register of
+       three quarters, each behind a clock gate
    * - kernel address and arbiter
      - stripe
      - tile lookup for the 16 window zones, read rounds, macro addresses, A
@@ -194,7 +196,8 @@ Units
      - ceiling compare, output register and ``fo_hold`` input register
    * - stripe configuration
      - stripe
-     - shadow and active tile tables, shift and ceiling, table rule checks
+     - shadow and active tile tables, shift and ceiling, each copy behind a
+       clock gate, table rule checks
 
 LANES is set in the common package. The RTL is correct for 8, 9 and 10 lanes.
 At 9 and 10 lanes a lane cycle holds taps of two pixels, so the two A and B
@@ -389,29 +392,153 @@ lane and tree data, and FIFO entries) have none, which the gate-level runs
 from random start states test. The minimum reset length, 8 cycles,
 is derived in the interface document (section Reset).
 
+Clock gates
+~~~~~~~~~~~
+
+Register groups that hold their value in most cycles are clocked through a
+clock gate, the wrapper ``lsf_clock_gate`` around the kit's ICG cell. Its test
+enable is ``scan_en``, so in scan shift every gate is open and every flop of
+the chains shifts. A gated register with a synchronous reset must still take
+its reset, so the enable of its gate includes reset (``!rst_n``). The gates of
+registers without a reset have no reset term. Release 1.2 has ten gates in a
+stripe. Release 1.3 adds 31 for register groups that hold their value in most
+cycles of the pixel band in the run record Power baseline of release 1.2. The
+spine has no register clock gate.
+
+.. list-table:: Clock gates of a stripe at 8 lanes
+   :header-rows: 1
+   :widths: 24 32 8 36
+
+   * - gate
+     - registers
+     - gates
+     - enable
+   * - ``u_lane_gate``
+     - every register of the tap lanes and the adder tree
+     - 1
+     - taps enter the lanes (``blend_valid``) or a stage of the adder tree
+       is valid, while the registered ``fo_hold`` is low, or reset
+   * - ``u_kernel_read.g_set[s].u_set_gate``
+     - kernel read register set s: taps A and B, levels, weights and their
+       complements, shift and ceiling
+     - 1 (2 at 9 and 10 lanes)
+     - the set captures kernel read data, or takes the levels, weights,
+       shift and ceiling of a pixel
+   * - ``u_write_gate`` of each macro wrapper
+     - write data ``func_wd_q`` (128 bits at a kernel macro, 64 at a level
+       macro)
+     - 8
+     - a functional write of the macro (``func_we``)
+   * - ``u_bist_gate`` of each macro wrapper
+     - BIST command registers ``bist_valid_q``, ``bist_write_q``,
+       ``bist_addr_q``, ``compare_bg_q`` and ``compare_inv_q``, and the write
+       background ``bist_wd_q`` (142 bits at a kernel macro, 78 at a level
+       macro)
+     - 8
+     - ``bist_en``, or reset
+   * - ``u_expect_gate`` of each macro wrapper
+     - expected background ``expect_select_q`` and ``expect_inv_q`` (8 bits)
+     - 8
+     - a BIST read of the macro is compared in the next cycle
+       (``bist_en_q`` and ``bist_valid_q`` high, ``bist_write_q`` low), or
+       reset
+   * - ``u_compare_gate`` of each macro wrapper
+     - byte flags ``byte_fail`` (16 bits at a kernel macro, 8 at a level
+       macro)
+     - 8
+     - ``compare_q``, or reset
+   * - ``u_config.u_shadow_gate``
+     - shadow tile tables, shift and ceiling (250 bits)
+     - 1
+     - a TABLE packet at the stripe's level input, or reset
+   * - ``u_config.u_active_gate``
+     - active tile tables, shift and ceiling (250 bits)
+     - 1
+     - the table swap at a frame mark (``apply``), or reset
+   * - ``u_kernel_store.g_staging[q].u_staging_gate``
+     - kernel staging quarter q (32 bits), for q = 0 to 2
+     - 3
+     - a KERNEL packet of quarter q
+   * - ``u_level_ingest.g_set[s].u_set_gate``
+     - window set s: its 16 levels and its prefetched next column (240 bits)
+     - 2
+     - a level word lands in set s, or set s is the active set and its
+       window shifts
+
+The last seven rows are new in release 1.3. In the final netlist of release
+1.2 the lane gate clocks 815 registers, the set gate 502 and the eight write
+gates 864 (run record Power baseline of release 1.2). In release 1.3 the 41
+gates clock 4,439 of the stripe's 5,387 registers (clock tree log of run
+``signoff_6``).
+
+The gates of the configuration tables, the kernel staging and the window sets
+open in every cycle in which one of their registers loads, and each register
+keeps its own load condition, so the registers take exactly the values that
+they take without the gate.
+
+The registers behind the three new gates of a macro wrapper load in every
+cycle in which their gate is open and hold while it is closed. They then hold
+other values than without the gate only in cycles in which nothing reads them:
+
+- The BIST command registers and the write background are read, through the
+  BIST multiplexer and the compare, only while ``bist_en_q`` is high.
+  ``bist_en_q`` follows ``bist_en`` by one cycle, so at the edge before each
+  such cycle the gate was open and the registers took what they take without
+  it.
+- The expected background loads at every edge at which ``compare_q`` takes
+  a 1, since its enable is the next value of ``compare_q``, and the byte flags
+  read it only in a cycle in which ``compare_q`` is high.
+- The byte flags load only while ``compare_q`` is high, and the fail flag
+  reads them only in the next cycle, in which ``byte_check``, a copy of
+  ``compare_q`` one cycle later, is high.
+
 Clock trees
 -----------
+
+Stripe tree
+~~~~~~~~~~~
 
 Each stripe has one clock tree from its ``clk`` pin, built for the slow
 corner with the clock wires' resistance taken from M5, where they are routed.
 Sinks are clustered at most 16 to a leaf buffer within 25 um, and every clock
-gate in a macro wrapper or a kernel read register set drives a sub-tree of its
-own. The macros are kept off the tree while it is built. Each macro's clock
-pin loads 25 fF, as much as 40 register clock pins, so it is then given a
-buffer of its own at the pin, a copy of the nearest leaf buffer on the same
-parent net.
+gate drives a sub-tree of its own. The macros are kept off the tree while it
+is built. Each macro's clock pin loads 25 fF, as much as 40 register clock
+pins, so it is then given a buffer of its own at the pin, a copy of the
+nearest leaf buffer on the same parent net.
 
 The tree builder leaves some branch nets up to 100 um long, and their slew is
 then set by the wire and not by the driver. Every clock net whose pins span
 more than 50 um is therefore cut in two halves across its longer side, each
-driven by a new buffer at its centre, and every clock buffer whose loads see
-more than 45 ps at the slow corner in the placement estimate is made larger.
-Every pin of the routed tree must stay within 60 ps of slew at the slow
-corner, and so at every corner. The extra buffers can move a port register's
-clock away from the mean arrival of the port registers, which must stay
-within 50 ps, so an ECO stage on the routed database swaps the leaf buffers
-of port registers that arrive more than 20 ps from that mean to a slower or
-faster Vt of the same footprint.
+driven by a new buffer at its centre.
+
+The tree builder balances the tree of the ungated registers against the gated
+sub-trees with a chain of delay buffers ahead of its root, until it matches
+the latest gated branch. With the gates of release 1.3 that chain would clock
+the port registers later than release 1.2 does, and the SoC has balanced its
+own registers to the arrival of release 1.2 (integration notes, section
+Clocks and resets). The clock tree stage therefore takes buffers of the chain
+out again, the one nearest the root first, while the mean clock arrival of
+the port registers at the slow corner in the placement estimate lies more
+than half a buffer's delay above 304.4 ps (``LSF_PORT_ARRIVAL_ESTIMATE`` in
+the stripe's flow settings). The figure is the routed mean of release 1.2 at
+SS, 277.7 ps (run ``signoff_5``), plus the 26.7 ps by which the estimate of
+release 1.1 at this stage lay above its routed figure (302.9 against
+276.2 ps). The port registers here are those timed from an input or to an
+output, the scan ports aside. The gated registers then arrive later than the
+ungated ones, and the timing repair of the same stage answers for the paths
+between them. In run ``signoff_6`` the stage took out 5 buffers
+and left the port registers' mean at 309.4 ps in the estimate.
+
+Every clock buffer whose loads see more than 45 ps at the slow corner in the
+placement estimate is then made larger. Every pin of the routed tree must
+stay within 60 ps of slew at the slow corner, and so at every corner. The
+extra buffers can move a port register's clock away from the mean arrival of
+the port registers, which must stay within 50 ps, so an ECO stage on the
+routed database swaps the leaf buffers of port registers that arrive more
+than 20 ps from that mean to a slower or faster Vt of the same footprint.
+
+Top distribution
+~~~~~~~~~~~~~~~~
 
 The top's clock distribution is built from the floorplan by the flow's own
 script. The ``clk`` and ``scan_clk`` pins stand in the middle of the north
@@ -429,41 +556,193 @@ balances the registers below each tap.
 
 The taps lie at different depths of the chains, so buffers ahead of each tap
 delay it until the mean clock arrival of its registers at the slow corner is
-within 12 ps of the latest tap's. The stripes' port registers are clocked
-278 ps after the stripe's ``clk`` pin at the slow corner, the mean of the
-stripe's own sign-off, which lies between the shortest and the longest clock
-tree path of its slow view (196 and 327 ps). Buffers ahead of the earlier of
-the two roots then bring the mean arrival of the spine's port registers
-within half a buffer of the stripes' port registers. Both offsets are
-printed by the clock tree stage.
+within 12 ps of the latest tap's. The top's clock tree stage then balances
+the spine against the stripes. The spine's port registers are the spine's
+registers that exchange data with the stripes, the same registers that the
+clock report compares with the stripes' port registers against its limit of
+50 ps. The stripes are hardened blocks at this stage, so the arrival at their
+port registers is taken as the arrival at the stripe's ``clk`` pin plus the
+stripe's port register latency. BUFx2 cells ahead of the earlier of the two
+roots then bring the mean arrival of the spine's port registers at the slow
+corner in the placement estimate within half a buffer of a lead ahead of the
+stripes' port registers.
 
-.. list-table:: Top clock tree, func mode, run ``signoff_2``
+The stage reads the latency and the lead from two files, each a single
+number in ps below a comment line that names the script and the database that
+wrote it. A missing file or a file without exactly one number stops the
+stage. ``make top-cts`` depends on both, and a figure newer than the top's
+clock tree database removes that database, so the stage and every stage after
+it run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 22 20
+
+   * - figure
+     - file, and the setting that names it
+     - written by
+     - make target
+   * - stripe port register latency
+     - ``lsf_stripe_port_latency.txt`` in the stripe's views,
+       ``LSF_STRIPE_PORT_LATENCY_FILE``
+     - ``scripts/stripe_port_latency.tcl``
+     - ``stripe-port-latency``
+   * - spine lead
+     - ``spine_clock_lead.txt`` in ``build/flow/larch_lsf_trial``,
+       ``LSF_SPINE_CLOCK_LEAD_FILE``
+     - ``scripts/spine_lead.tcl``
+     - ``top-spine-lead``
+
+Release 1.1 typed in both figures, a latency of 278 ps and a lead of 25 ps,
+and balanced the registers behind the top's own ports instead. Against the
+flat design the 278 ps was 22.2 ps long, which the lead nearly cancelled.
+Those registers came out 14.8 ps earlier after routing than in the estimate,
+and in the final database of release 1.2 they arrive 26.8 ps ahead of the
+spine's registers that exchange data with the stripes, which left the latter
+within a picosecond of the stripes' port registers.
+
+Stripe port register latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency is the mean clock arrival at the stripe's port registers, measured
+from the ``clk`` pin on the stripe's hand-off netlist, slow SPEF and func
+constraints, with the kit's slow libraries and the fakeram views. The port
+registers are found as the clock report finds them at the top: every register
+behind an input and ahead of an output through any logic. The clock and scan
+ports are left out, and so is ``stripe_id``, which the top ties to constants.
+The reset's one register is counted, as in the clock report. The stripe's
+constraints drive every input from a BUFx4, which adds about 26 ps at
+``clk``. At the top the pin is driven by its own BUFx12 tap beside it, so the
+script keeps the driving cell off ``clk`` and counts from an ideal edge at the
+pin, as the stripe's timing views do.
+
+.. list-table:: Stripe port register latency at SS
+   :header-rows: 1
+
+   * - views
+     - port registers
+     - latency (ps)
+   * - release 1.3, run ``signoff_6``
+     - 114
+     - 254.3
+   * - release 1.2, run ``signoff_5``
+     - 114
+     - 252.9
+   * - release 1.1, rebuilt in the build of run ``signoff_5``
+     - 114
+     - 251.4
+
+The 278 ps of release 1.1 was the mean of the stripe's sign-off at its port
+registers in run ``stripe_eco_1`` (277.6 ps), which counts the BUFx4. With the
+BUFx4 on ``clk`` the same registers give 278.9 ps on the views of release 1.2.
+In the flat design of run ``signoff_5`` the stripes' port registers arrive
+255.8 ps after the ``clk`` pin's arrival as the top's own timing gives it, so
+the figure from the views is 2.9 ps short there.
+
+Spine lead
+~~~~~~~~~~
+
+Routing and the clock repair that follows the balance move the spine's port
+registers against the stripes' from the placement estimate. The lead is that
+move, measured on a trial of the top:
+
+1. ``make top-trial`` copies the top's floorplan into
+   ``build/flow/larch_lsf_trial`` and runs the top's flow there from
+   placement to detailed routing, with the top's settings and the lead
+   ``TOP_TRIAL_LEAD`` (0 ps unless given). A new floorplan, stripe port
+   latency or starting lead starts the trial again from placement.
+2. ``scripts/spine_lead.tcl`` reads the trial's routed database with
+   parasitics extracted by the kit's rules, the slow libraries and the
+   constraints of the clock tree stage, and measures the spine's port
+   registers against the stripes' clock pins plus the stripe port latency.
+3. It reads the estimate from the trial's clock tree log, the line with the
+   latency and lead that the balance read and the line with the balance's
+   result, and writes the lead for the top:
+   lead = trial lead + routed offset - estimated offset.
+
+The script stops when the estimate counted other spine port registers than
+the routed database holds, or when the trial was balanced on another stripe
+port latency than the stripe's views now give. ``TOP_TRIAL_ODB``,
+``TOP_TRIAL_SPEF`` and ``TOP_TRIAL_CTS_LOG`` point the measurement at another
+routed top for development.
+
+The constraints of the clock tree stage leave the clock mux's select free, so
+every arrival in this measurement is about 27 ps later than in sign-off's
+timing. The offsets between the two sides are the same in both. They also
+leave the BIST enable register free, so they find 199 spine port registers
+where the clock report in func mode finds 198.
+
+A trial on the floorplan of release 1.1 from the build of run ``signoff_5``,
+with the views of its stripe and 4 threads, gave a lead of 13.3 ps. Its
+balance put one BUFx2 ahead of the stripe root, as the balance of release 1.1
+had, and its routed clock arrivals equal those of the final database of
+release 1.1. The final database of release 1.2 (run ``signoff_5``) measures
+the same way with the spine's port registers at 711.0 ps and the stripes' at
+708.9 ps, 2.1 ps apart. The clock report of that run puts the stripes' port
+registers 0.9 ps after the spine's in the flat design. The 3.0 ps between the
+two is the latency's shortfall against the flat design given above.
+
+.. list-table:: Spine lead at SS
+   :header-rows: 1
+
+   * - figure
+     - trial on the floorplan of release 1.1
+     - release 1.3, trial of run ``signoff_6``
+   * - stripe port register latency (ps)
+     - 251.4
+     - 254.3
+   * - spine port registers from the stripes', estimate (ps)
+     - -9.8, with a lead of 0
+     - -13.1, with a lead of 0
+   * - the same, routed and extracted (ps)
+     - +3.5
+     - -3.6
+   * - spine lead (ps)
+     - 13.3
+     - 9.5
+
+Limits and figures
+~~~~~~~~~~~~~~~~~~
+
+Every pin of both trees must stay within 60 ps of slew at every corner, the
+port registers of each level within 50 ps of their mean, and the spine's and
+the stripes' port registers within 50 ps of each other. The clock arrival at
+the port registers of both levels stays within 10 ps of that of release 1.2
+at SS, TT and FF. The project's clock report measures these on the final
+layout at every corner and mode.
+
+.. list-table:: Top clock tree, func mode, release 1.3, run ``signoff_6``
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - insertion delay from ``clk``, every register of both levels (ps)
-     - 638 to 775, mean 700
-     - 381 to 468, mean 420
+     - 642.4 to 828.7, mean 744.1
+     - 382.8 to 491.0, mean 440.6
    * - spine's port registers exchanging with the stripes, mean (ps)
-     - 683.1
-     - 397.5
+     - 682.9
+     - 395.7
    * - stripes' port registers, mean (ps)
-     - 682.7
-     - 412.3
+     - 691.2
+     - 415.4
    * - top's port register skew about the mean (ps)
-     - 28.8
-     - 13.9
+     - within 50, figure not reported
+     - within 50, figure not reported
    * - worst clock slew of the top's own pins (ps)
-     - 32.9
-     - 22.5
+     - 39.6
+     - 25.9
 
-Every pin of both trees must stay within
-60 ps of slew at every corner, the port registers of each level within 50 ps
-of their mean, and the spine's and the stripes' port registers within 50 ps
-of each other. The project's clock report measures these on the final layout
-at every corner and mode.
+Release 1.3 is not signed off, and these figures come from its failed run of
+record, ``signoff_6``. In that run the clock report fails at SS on two
+register clock pins of each stripe (61.2 ps of slew at ``stripe[0]``) and on
+the top's port registers, whose mean is 14.0 ps later than release 1.2's. The
+stripe's sign-off fails on its port register skew, 77.0 ps at SS and 54.8 ps
+at TT, because the gated registers pull the mean of all registers late. The
+top's sign-off passes its clock checks, so its port registers lie within
+50 ps of their mean, but it had not written its report, which gives the
+figure, when these figures were taken. The worst slew of the top's own pins
+is that of the clock report's pins outside the stripes.
 
 BIST
 ----
@@ -473,7 +752,9 @@ four stripes. Each stripe registers the command at its input and again in
 each macro wrapper, which holds a 2:1 multiplexer on every macro input and a
 comparator on the read data. The comparator's XOR gates are the only extra
 load on the read data pins, and they sit in the pin channel. Each macro has a
-sticky fail flag.
+sticky fail flag. From release 1.3 the wrapper's command, background,
+expected background and byte flag registers are clocked through gates that
+stay closed outside BIST (section Clock gates).
 
 March C- is 10 operations an address, 2,560 cycles for 256 addresses. The
 eight data backgrounds of the interface document take 20,480 cycles, and the
@@ -544,6 +825,11 @@ flops are those of synthesis, and its other cells grow only from 28,531 to
 synthesis, 195 of them inserted by hold repair and 348 in the clock tree,
 149 of which delay the spine's nearer clock taps (run ``signoff_2``).
 
+Release 1.3 adds 31 clock gates to each stripe and is built again from the
+RTL, so it has none of the cells that the release 1.2 ECO left without loads.
+Its final netlists have 40,986 cells a stripe and 7,624 in the spine (run
+``signoff_6``).
+
 Floorplan
 ---------
 
@@ -555,7 +841,12 @@ an aspect ratio of 1.4, with the long side on the spine edge. The scan
 netlist's cells and the eight macros take 14,865 um2 (run ``stripe_place_2``),
 so the core needs 27,528 um2, which on the 0.27 um row grid is 140.238 x
 196.56 um. With a margin of 1.08 um on each side the stripe is 142.398 x
-198.72 um. Placed R0, the pin edge is the west edge.
+198.72 um. Placed R0, the pin edge is the west edge. From release 1.3 the
+floorplan script is given this core (``STRIPE_CORE`` in the Makefile) and no
+longer derives it from the netlist's area, so that the stripe's abstract
+stays that of releases 1.1 and 1.2 whatever the cell area. Release 1.3's
+utilization after placement is 54.7% (15,072 um2 of cells and macros in the
+core of 27,565 um2) and 56.7% on the final layout (run ``signoff_6``).
 
 .. list-table::
    :header-rows: 1

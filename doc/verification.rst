@@ -230,12 +230,31 @@ twelve runs with the cases of this document.
        that it takes no word
      - all twelve runs, through the idle streams' data
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes no function. The bench and its vectors are those of
+release 1.2 and are not changed, and the ID register keeps version 2. On the
+release 1.3 RTL the figures at 8 lanes are those of release 1.2 in the bench
+of sign-off's run ``signoff_6`` (edge_peak_pct 99, edge_px_per_kcycle 1,992,
+pixel_latency_max 19, stall_hold_max 2 and bist_cycles 20,529), and all
+twelve runs pass at both levels. At the stripe level sign-off gives 100% of
+lines (597) and 98.3% of branches (237 of 241) and catches 19 of 20 control
+mutants. The four branches left are the ``else if (apply)`` branches of the
+configuration tables at lines 87, 106, 123 and 140 of
+``rtl/lsf_stripe_config.sv``. At the top level sign-off's coverage check
+passes, with six branches left: lines 86 and 120 of
+``rtl/lsf_bist_controller.sv`` and the same four of the configuration tables.
+The top reaches 99.8% of its lines and 98.4% of its branches in run
+``signoff_6``.
+
 Own checks
 ----------
 
 The ``signoff`` command is the project's sign-off at each level. The
 project's own checks cover what it does not measure, and ``make signoff``
-runs them after the command at both levels:
+runs them after the command at both levels, the power target after the
+top's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -267,24 +286,45 @@ runs them after the command at both levels:
        slack at the slow corner in flat timing
    * - clock report
      - every pin of both levels' clock trees within 60 ps of slew at every
-       corner and mode, and the spine's and the stripes' port registers
-       clocked within 50 ps of each other at the slow corner
+       corner and mode, the spine's and the stripes' port registers clocked
+       within 50 ps of each other at the slow corner, and in func mode at SS,
+       TT and FF the mean clock arrival at each level's port registers, and
+       at the spine's registers, within 10 ps of release 1.2's
    * - SLVT share
      - at most 25% of the cells of each netlist
-   * - release 1.1 rebuild
-     - the databases, netlists, extractions, GDS and views of release 1.1,
-       rebuilt from the committed netlists, equal those of run
-       ``signoff_3`` file by file
-   * - clock tree kept
-     - every cell that drives a clock net in either level's ECO layout has
-       the name, size, place and orientation it had in release 1.1, and no
-       such cell is added
+   * - unloaded cells
+     - no cell of either level's final netlist whose outputs reach no load
+       and no port, but for the cells that have none by design
    * - stripe LEF kept
-     - the ECO stripe's abstract equals that of release 1.1 byte for byte
+     - the stripe's abstract equals that of release 1.2 byte for byte
+   * - top outline and pins kept
+     - the top's die area, its pins and their order in the final DEF equal
+       those of release 1.2
+   * - power target
+     - the stripe's standard cells at least 15% below release 1.2 over the
+       workload's pixel band, and sign-off's ``power_mw`` of both levels and
+       the top's own standard cells not above release 1.2 over the whole run
+
+The rebuilds of the earlier releases have checks of their own, which ``make
+signoff`` does not run. ``make release-1.1-check`` and ``make
+release-1.2-check`` compare the databases, extractions, GDS and views of
+releases 1.1 and 1.2, rebuilt from their commits, with runs ``signoff_3`` and
+``signoff_5`` file by file. The README of each folder in ``release`` gives
+the details.
 
 Each check was seen to fail once on a damaged input. The record of the
 project's own checks in the runs folder gives the commands, the figures and
-the failing lines.
+the failing lines of the checks of releases 1.1 and 1.2. The checks added in
+release 1.3 compare the new layout with reference files of release 1.2 in
+``release/1.2``, which make targets generate from release 1.2's build, as
+the README there lists. ``RELEASE_1_2_ROOT`` names release 1.2's build
+folder for the targets that read it. It defaults to the rebuild that ``make
+release-1.2`` makes, and the reference files were written from the build of
+run ``signoff_5``. Each of these checks fails when it cannot run, for example
+on a missing file, a cell or pin of unknown direction or a line that it
+cannot read. The checks of the clock arrival, the unloaded cells, the
+stripe's LEF and the top's pins were each run once, with their damaged
+inputs, on the build of run ``signoff_5``, as their sections below give.
 
 Scan shift
 ~~~~~~~~~~
@@ -375,6 +415,201 @@ numbers. Two damaged views fail this part: a model written with the stripes
 as black boxes, whose arc stops at the stripes' ``clk`` pins, and one whose
 maximum arc is 2% longer.
 
+Clock arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC clocks its registers that face the block to the clock arrival of
+release 1.2, so in func mode at the slow, typical and fast corners the clock
+report (``scripts/clock_report.tcl``) compares two means of each level with
+release 1.2's. Both are taken midway between the early and the late arrival,
+as the constraints take the arrival from which the port budgets count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - registers of the level
+     - port registers
+   * - stripe
+     - every register of the stripe (5,393 in release 1.2)
+     - the registers that take data from, or drive, ``rst_n``,
+       ``stripe_id``, ``lv_*``, ``px_*``, ``fo_*``, ``bist_cmd_*``,
+       ``bist_fail`` and ``stat_err`` (116 in release 1.2)
+   * - top
+     - the spine's registers (1,257 in release 1.2), since sign-off times the
+       stripes as models
+     - the registers that take data from, or drive, the level link
+       (``lk_*``), the stripe timing (``st_*``) and the field streams
+       (``fs_*``) (164 in release 1.2)
+
+The clock, the scan ports and ``scan_en`` carry no functional data, the
+stripe's ``bist_en`` is held at 0 in func mode, and the top's ``rst_n`` meets
+its synchronizer asynchronously, so their registers are not port registers.
+The top's mean of the registers of the level is the figure from which the
+port budgets count, and the port registers are the ones that face the SoC.
+
+The report fails when a mean differs from release 1.2's by more than 10 ps,
+and when ``LSF_PORT_ARRIVAL_REFERENCE`` is unset or its file cannot be read
+or has no line for the level and corner. The stripe's mean of the registers
+of the level is reported and not judged, since its gated registers now
+arrive later than the ungated ones and the top reads the stripe through its
+timing views. Make sets ``LSF_PORT_ARRIVAL_REFERENCE`` to
+``release/1.2/port_arrival.txt``. ``make release-1.2-port-arrival`` writes
+that file from the clock report on release 1.2's final netlists and SPEF, and
+sets the variable to ``none`` for that run alone, so that the report measures
+without comparing. ``make clock-report-arrival-damaged`` runs the report on
+the top at the slow corner against a copy of the reference with every mean
+11 ps later, and passes only when both means fail.
+
+The reference holds these figures of the build of run ``signoff_5``.
+
+.. list-table:: Mean clock arrival of release 1.2 (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - stripe, level
+     - stripe, port registers
+     - top, level
+     - top, port registers
+   * - SS
+     - 279.5
+     - 261.0
+     - 629.2
+     - 617.5
+   * - TT
+     - 206.9
+     - 194.4
+     - 467.1
+     - 460.1
+   * - FF
+     - 165.5
+     - 156.2
+     - 373.0
+     - 368.8
+
+The top's means of the level are the clock arrivals of the integration
+notes, which equal sign-off's clock arrival at each corner. The top's port
+registers lie 11.7 ps earlier at SS. On that build the report passed in all
+18 sessions, every mean of func mode 0.0 ps from the reference, and
+``make clock-report-arrival-damaged`` passed, with both means of the top
+failing by 11.0 ps at SS.
+
+Unloaded cells
+~~~~~~~~~~~~~~
+
+``scripts/unloaded_cells.py`` reads a level's final netlist
+(``results/6_final.v``), the pin directions of the kit's cells in their three
+Vt flavours and of the macros from their Liberty files, and at the top the
+stripe's ports from the stub that the top's synthesis writes. A cell is
+unloaded when no output net reaches an input pin of another instance (a
+cell, a macro or a stripe) or an output port of the level. A cell whose loads
+are all unloaded cells is unloaded as well, so the search is repeated until
+no cell is added. The check reports the cells without loads, the cells that
+load only unloaded cells, and each cone of unloaded cells with its members,
+and it fails on any unloaded cell.
+
+Cells without loads by design are excepted by name. These are the kit's tap,
+filler, decap and tie cells (``TAPCELL_ASAP7_75t_*``, ``FILLER_ASAP7_75t_*``,
+``FILLERxp5_ASAP7_75t_*``, ``DECAPx*_ASAP7_75t_*``, ``TIEHIx1_ASAP7_75t_*``
+and ``TIELOx1_ASAP7_75t_*``) and the dummy loads that the clock tree builder
+places to balance its nets, buffers and inverters named ``clkload<n>`` whose
+output is open. The flow writes the final netlist without the physical
+cells, so only the ties of the top appear there.
+
+``make unloaded-cells`` checks both levels of the current build. ``make
+unloaded-cells-release-1.2`` runs the check on release 1.2's final netlists
+and passes only when it fails there with 14 cells without loads at the stripe
+and 3 at the top. On the build of run ``signoff_5`` the check finds these
+cells and the cones behind them, and so ``make unloaded-cells`` failed there
+with 23 cells at the stripe and 15 at the top, as it must, and ``make
+unloaded-cells-release-1.2`` passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - final netlist
+     - without loads
+     - loading only unloaded cells
+     - cones
+     - excepted
+   * - stripe, release 1.2
+     - 14
+     - 9
+     - 1 of 23 cells
+     - 114 dummy loads
+   * - top, release 1.2
+     - 3
+     - 12
+     - 3, of 6, 5 and 4 cells
+     - 61 dummy loads, 8 ties
+   * - stripe and top, release 1.1
+     - 0
+     - 0
+     - none
+     - 114 and 61 dummy loads, 8 ties
+
+The 17 cells without loads are cells of release 1.1 whose loads the release
+1.2 ECO moved to its new logic, which left their outputs on the nets
+``eco_net_1`` to ``eco_net_14`` at the stripe and ``eco_net_1`` to
+``eco_net_3`` at the top.
+
+Stripe LEF
+~~~~~~~~~~
+
+The stripe's LEF must stay byte for byte that of release 1.2, so that the
+top's floorplan and the SoC's copy of the abstract hold. ``make
+stripe-lef-kept`` compares the sha256 of the stripe's hand-off LEF
+(``build/flow/lsf_stripe/views/lsf_stripe.lef``) with the checksum that
+``release/1.2/signoff_5.sha256`` lists for ``lsf_stripe/views/lsf_stripe.lef``,
+and fails when they differ, when the LEF is missing or when the list has no
+such line. ``make stripe-lef-kept-damaged`` moves the first pin of the LEF
+(``bist_cmd_addr[0]``) by one M4 track of 48 nm along the edge and passes
+only when the check fails on that copy. On the build of run ``signoff_5``
+both passed.
+
+Top outline and pins
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/top_pins.py`` reads the top's final DEF
+(``build/flow/larch_lsf/results/6_final.def``): the design's name, its
+distance units, the die area and every pin in the order of the file, with
+its net, direction, use, layers, rectangles and placement. The 273 signal
+pins lie on M5, and ``VDD`` and ``VSS`` are pins of 30 M9 straps each.
+``make top-pins-kept`` compares these with ``release/1.2/top_pins.txt`` and
+fails on a different die area, a missing or added pin, any difference in a
+pin's clauses or any change of order. ``make release-1.2-top-pins`` writes the
+reference from release 1.2's final DEF of the top. ``make
+top-pins-kept-damaged`` makes two copies of the DEF, one with ``clk`` moved by
+one M5 track of 48 nm and one with ``clk`` and ``fs_data0[0]`` exchanged in
+the PINS section, and passes only when the check fails on each, with the
+moved placement and with the changed order. On the build of run ``signoff_5``
+the check passed, with the die area (0, 0) to (299.808, 433.620) um and 275
+pins in order, and the damaged target passed.
+
+Power target
+~~~~~~~~~~~~
+
+``make power-target`` measures the build over the workload's pixel band by
+sign-off's power check with the band configurations, groups the power tables
+of the band and of sign-off's whole run by unit, and judges them with
+``scripts/power_target.py`` against ``release/1.2/power.tsv``. It fails when
+the stripe's standard cells over the band are not at least 15% below release
+1.2's, when sign-off's ``power_mw`` of either level or the top's own standard
+cells over the whole run are above release 1.2's, and when a run was measured
+with another workload, mode, corner or band than release 1.2's, a table is
+missing or unread, or the top's run counted the stripes by their Liberty
+models rather than by the stripe's own run. ``make power-target-damaged``
+runs the judgement on six damaged inputs (a lowered reference, a missing
+table, an unreadable figure, the top's report of another database, the
+stripes counted by their Liberty models and a band of another window) and
+passes only when each fails with its own line. The run record Power baseline
+of release 1.2 describes the band and the grouping. The target and its
+damaged inputs have not run on the build of run ``signoff_6``, so the power
+target of release 1.3 is not measured on its run of record.
+
 Mutants
 -------
 
@@ -401,6 +636,23 @@ remain in both releases, and no sequence at the ports can expose them:
   window move, and the next move is at least 119 cycles later, since pixels
   are taken at most one every 2 cycles and a move needs 60 of them.
 
+Release 1.3 adds the clock gates' enables to the RTL from which the mutants
+are drawn. In run ``signoff_6`` the stripe level catches 28 of 30 and 19 of
+20 control mutants. Two of its three survivors are those of the adder tree's
+``mark_first`` and the kernel arbiter's ``address_valid`` above. The third is
+new: the reset value of the active tile table rows (``active_row``, line 105
+of ``rtl/lsf_stripe_config.sv``) stuck at 1. With every row entry at 1
+after reset, no two neighbouring rows differ, so the row rule's ERROR bit
+stays low, and the rows reach the field words only through the active
+tables, whose words from a reset until the first frame strobe that takes a
+COMMIT the interface declares not meaningful. The bench checks the words from
+that strobe on, when the mutant's rows have been replaced. The bench is
+locked at release 1.2's content, so the survivor gets no new test and stays
+listed; it was reached by reasoning, not by a proof. The level ingest
+survivor of the earlier releases was not among the stripe's survivors in
+this run. The top level catches 30 of 30 and 19 of 20 control mutants, as
+in release 1.2.
+
 What is not checked
 -------------------
 
@@ -421,3 +673,6 @@ What is not checked
   with an empty link FIFO.
 - The bench takes about 19 s of the 40 s limit, most of it in the
   ``bist_fault`` runs, which make about 206,000 cycles each.
+- The bench sees the function only, so a clock gate that stays open in more
+  cycles than its enable allows passes it. A mutant of a gate's enable that
+  survives for that reason changes power and not function.

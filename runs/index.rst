@@ -399,6 +399,60 @@ stripes.
      - 0 (global route)
      - 0
      - 1,087
+   * - stripe_gates_1
+     - e3b1b92
+     - clock tree (trial)
+     - +16.2
+     - 0
+     - +11.6
+     - not run
+     - not run
+     - not read
+   * - stripe_gates_2
+     - e3b1b92
+     - final report
+     - +38.0
+     - 0
+     - +8.5
+     - 0 (global route)
+     - 0 (router)
+     - not read
+   * - stripe_gates_3
+     - 6bb79ae
+     - views, power only
+     - +40.4
+     - 0
+     - +5.8
+     - 0 (global route)
+     - 0 (router)
+     - not read
+   * - signoff_6 (stripe)
+     - 6bb79ae
+     - GDS, sign-off FAIL
+     - +40.4
+     - 0
+     - -2.5
+     - 0 (global route)
+     - 0
+     - 5,651
+   * - signoff_6 (top)
+     - 6bb79ae
+     - GDS, sign-off FAIL
+     - +14.7
+     - 0
+     - -1.4
+     - 0 (global route)
+     - 0
+     - 1,088
+   * - stripe_gates_4
+     - 22a7967
+     - views, timing sign-off FAIL
+     - +40.0
+     - 0
+     - -12.8 (SS)
+     - 0 (global route)
+     - 0 (router)
+     - not read
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
@@ -409,8 +463,9 @@ sign-off's slack and the deck's DRC. The top's runs give the flow's final
 report, with the stripes as their timing views, except ``top_route_5`` to
 ``top_route_9`` and the ``signoff`` runs, which give sign-off's. The
 ``signoff`` runs are clean ``make signoff`` runs of both levels, and
-``signoff_3`` is the run of record of release 1.1 and ``signoff_5`` that of
-release 1.2. ``signoff_4`` failed the stripe's transition limit. The ``eco`` runs built
+``signoff_3`` is the run of record of release 1.1, ``signoff_5`` that of
+release 1.2 and ``signoff_6`` that of release 1.3, which failed at both
+levels. ``signoff_4`` failed the stripe's transition limit. The ``eco`` runs built
 the release 1.2 ECO on copies of the databases of ``signoff_3`` or, for
 ``eco_stripe_5``, of ``signoff_4``, with the
 flow's final report on extracted parasitics, and share the record titled ECO
@@ -423,6 +478,8 @@ the record of the project's own checks is titled Own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
 same database), ``stripe_routed.png`` and ``top_routed.png`` (the routed
-levels of ``signoff_5``, release 1.2), and ``stripe_routed_eco_cells.png``
-(the cells that the release 1.2 ECO added to the stripe, in green), drawn by
-``make pictures``.
+levels of ``signoff_6``, release 1.3), and ``stripe_routed_clock_gates.png``
+(the stripe's 41 clock gates, in green), drawn by ``make pictures``. The
+``stripe_gates`` runs built the release 1.3 stripe in development build
+folders on 6 threads beside other runs; their records give their flow
+settings. The rebuild of releases 1.1 and 1.2 has a record of its own.
