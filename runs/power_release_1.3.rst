@@ -126,8 +126,11 @@ activity comes from a run without cell delays, and the macros' power is an
 estimate. Leakage at SS and 100 C, read by ``make leakage-ss`` on the same databases,
 is 0.396 mW for the stripe's standard cells (0.399 mW in release 1.2), 0.095
 mW for the top's own cells (0.095 mW) and 1.031 mW for a stripe's macros,
-whose view is typical only. The clock gates' share of registers and the
-share of the band's cycles in which each group takes a new value, measured
-for release 1.2 in the baseline record, were not measured again for
-release 1.3 before this record was written; ``make gate-activity`` shows
-each new gate open only in the cycles its rule allows.
+whose view is typical only. ``make register-activity`` on the
+RTL of commit 6bb79ae and the final netlists of the same run finds 4,439 of
+the stripe's 5,385 named registers behind a clock gate, 82.4%, against 2,181
+(40.5%) in release 1.2; the top has none in either release. Its table of the
+share of the band's cycles in which each group takes a new value is in the
+build folder of the measurement and was not copied here. ``make
+gate-activity`` shows each new gate open only in the cycles its rule
+allows.
