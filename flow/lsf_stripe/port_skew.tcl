@@ -4,7 +4,8 @@
 # register whose arrival in the placement estimate lies more than port_skew_window ps from the
 # target moves to the ungated leaf net within port_skew_reach um whose registers arrive nearest the
 # target, if that net has fewer than 24 registers. Moving a sink adds no buffer, and the leaf nets
-# keep their drivers. The port registers are those that port_register_pins finds.
+# keep their drivers. The port registers are those that port_register_pins finds, listed once
+# in signoff_port_pins for this step and the next.
 set port_skew_window 15.0
 set port_skew_reach 60.0
 
@@ -31,7 +32,7 @@ proc leaf_nets {} {
   return $leaves
 }
 
-set skew_clock_pins [lmap pin [port_register_pins] {get_full_name $pin}]
+set skew_clock_pins [lmap pin $signoff_port_pins {get_full_name $pin}]
 set leaves [leaf_nets]
 set moved 0
 foreach row [arrivals $skew_clock_pins] {

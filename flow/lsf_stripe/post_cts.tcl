@@ -182,6 +182,7 @@ while {1} {
 }
 puts [format "delay buffers taken out ahead of the register tree: %d, port registers' mean arrival %.1f ps against %.1f" \
   $removed $mean $target]
+set signoff_port_pins [port_register_pins]
 source $::env(LSF_ROOT)/flow/lsf_stripe/port_skew.tcl
 source $::env(LSF_ROOT)/flow/lsf_stripe/register_mean.tcl
 

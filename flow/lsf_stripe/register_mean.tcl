@@ -6,19 +6,18 @@
 # are therefore swapped to SLVT of the same size, which brings the gated registers earlier, and then
 # the leaf buffer of a port register still more than 40 ps from the mean moves one flavour toward
 # it. The timing repair that follows answers for the paths between the branches. The port
-# registers are those that port_register_pins finds.
+# registers are those of signoff_port_pins.
 proc mean_of {pins} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
   return [expr {$sum / [llength $pins]}]
 }
 
-set port_clock_pins [port_register_pins]
 set register_clock_pins [all_registers -clock_pins]
 set register_mean [mean_of $register_clock_pins]
-set port_mean [mean_of $port_clock_pins]
+set port_mean [mean_of $signoff_port_pins]
 puts [format "registers %d, mean arrival %.1f ps; port registers %d, mean %.1f ps" \
-  [llength $register_clock_pins] $register_mean [llength $port_clock_pins] $port_mean]
+  [llength $register_clock_pins] $register_mean [llength $signoff_port_pins] $port_mean]
 
 # the clock cells ahead of each port register and each macro
 proc mark_clock_path {pin kept} {
@@ -37,7 +36,7 @@ proc mark_clock_path {pin kept} {
   }
 }
 set kept [dict create]
-foreach pin $port_clock_pins { mark_clock_path $pin kept }
+foreach pin $signoff_port_pins { mark_clock_path $pin kept }
 foreach pin [get_pins -hierarchical */clk -filter "direction == input"] {
   if {[string match fakeram_* [get_property [get_cells -of_objects $pin] ref_name]]} { mark_clock_path $pin kept }
 }
@@ -73,7 +72,7 @@ puts [format "clock cells off the port and macro paths made SLVT: %d of %d; regi
 
 set leaves 0
 set moved_leaves {}
-foreach pin $port_clock_pins {
+foreach pin $signoff_port_pins {
   set arrival [get_property $pin arrival_max_rise]
   if {abs($arrival - $register_mean) <= 40.0} continue
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -89,8 +88,8 @@ foreach pin $port_clock_pins {
   puts [format "leaf %s %s -> %s%s for %s at %.1f ps" [$instance getName] $master $stem $to [get_full_name $pin] $arrival]
 }
 set worst 0.0
-foreach pin $port_clock_pins {
+foreach pin $signoff_port_pins {
   set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $register_mean))}]
 }
 puts [format "leaf buffers moved toward the registers' mean: %d; port registers' mean %.1f ps, farthest %.1f ps from the registers' mean %.1f ps" \
-  $leaves [mean_of $port_clock_pins] $worst $register_mean]
+  $leaves [mean_of $signoff_port_pins] $worst $register_mean]
