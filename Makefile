@@ -87,11 +87,10 @@ stripe-early-views: stripe-place
 	$(call orfs,lsf_stripe,run RUN_SCRIPT=$(LSF_ROOT)/flow/lsf_stripe/early_views.tcl RUN_LOG_NAME_STEM=early_views_fast LSF_VIEW_CORNER=fast LSF_VIEWS=$(STRIPE_EARLY_VIEWS))
 	$(call orfs,lsf_stripe,run RUN_SCRIPT=$(LSF_ROOT)/flow/lsf_stripe/early_views.tcl RUN_LOG_NAME_STEM=early_views_typical LSF_VIEW_CORNER=typical LSF_VIEWS=$(STRIPE_EARLY_VIEWS))
 
-# the top starts from an abstract of the stripe's latest database
-stripe-abstract: stripe-floorplan
-	ABSTRACT_ODB=$(lastword $(wildcard $(STRIPE)/results/2_floorplan.odb $(STRIPE)/results/3_place.odb)) \
-	ABSTRACT_LEF=$(STRIPE)/lsf_stripe.lef \
-	openroad -exit -no_init -threads $(NUM_CORES) flow/lsf_stripe/abstract.tcl
+# the top starts from the stripe's abstract, which is release 1.2's LEF
+stripe-abstract:
+	mkdir -p $(STRIPE)
+	cp release/1.2/lsf_stripe.lef $(STRIPE)/lsf_stripe.lef
 
 stripe-check:
 	$(PYTHON) scripts/check_floorplan.py $(STRIPE)/results/3_place.odb --config flow/lsf_stripe/config.mk

@@ -16,9 +16,14 @@ if {[info exists ::env(LSF_VIEW_TIMING)]} { set timing $::env(LSF_VIEW_TIMING) }
 set library $design
 if {$timing ne "func"} { set library ${design}_$timing }
 
-# the abstract is written before extraction, which drops the router's patches from the database
+# The abstract is written before extraction, which drops the router's patches from the database. A
+# level whose flow names a released LEF keeps that LEF, and views-check holds the layout within it.
 if {$timing eq "func" && $corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  if {[info exists ::env(LSF_RELEASED_LEF)]} {
+    file copy -force $::env(LSF_RELEASED_LEF) $views/$design.lef
+  } else {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  }
 }
 
 # parasitics of the corner; the kit's extraction rules hold one corner, so the three files differ

@@ -178,6 +178,17 @@ views-check-damaged:
 		$(TOP_VIEWS)/larch_lsf_func.sdc > $(VIEWS_DAMAGED)/sdc/larch_lsf_func.sdc
 	! cmp -s $(TOP_VIEWS)/larch_lsf_func.sdc $(VIEWS_DAMAGED)/sdc/larch_lsf_func.sdc
 	$(call views_damaged_check,sdc,lef sdc,typical) VIEWS_CHECK_MODES=func
+	@echo "== the stripe's LEF with its obstructions ending 1 um short of the layout's top"
+	rm -rf $(VIEWS_DAMAGED)/stripe_lef && mkdir -p $(VIEWS_DAMAGED)/stripe_lef && \
+	for file in $(call view_files,lsf_stripe); do ln -s $(abspath $(STRIPE_VIEWS))/$$file $(VIEWS_DAMAGED)/stripe_lef/$$file; done && \
+	rm $(VIEWS_DAMAGED)/stripe_lef/lsf_stripe.lef
+	awk '/^  OBS/ { obs = 1 } obs && /^ *RECT / { $$5 = $$5 - 1.0; print "     RECT  " $$2 " " $$3 " " $$4 " " $$5 " ;"; next } { print }' \
+		$(STRIPE_VIEWS)/lsf_stripe.lef > $(VIEWS_DAMAGED)/stripe_lef/lsf_stripe.lef
+	! $(MAKE) --no-print-directory views-check-stripe STRIPE_VIEWS=$(VIEWS_DAMAGED)/stripe_lef \
+		VIEWS_CHECK=$(VIEWS_DAMAGED)/stripe_lef/check VIEWS_CHECK_PARTS=lef VIEWS_CHECK_CORNERS=typical \
+		> $(VIEWS_DAMAGED)/stripe_lef/check.log 2>&1
+	grep "lef layout" $(VIEWS_DAMAGED)/stripe_lef/check.log
+	grep -q "outside the LEF's" $(VIEWS_DAMAGED)/stripe_lef/check.log
 	@echo "VIEWS CHECK DAMAGED: every damaged view failed"
 
 # Both levels' views in one folder, a sub-folder a level, with a list of every file's name, size and

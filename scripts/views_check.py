@@ -243,10 +243,44 @@ def check_lef(check, args, design, die, layout_pins):
                  f", {len(wrong)} differ", wrong)
 
     fresh = args.work / f"{design}.lef"
-    same = read_text(lef_path) == read_text(fresh)
-    check.result("lef layout", same, f"{'equal to' if same else 'differs from'} the abstract written afresh from the "
-                 f"database ({len(obstruction_layers)} obstructed layers)")
+    view_text, fresh_text = read_text(lef_path), read_text(fresh)
+    if view_text == fresh_text:
+        check.result("lef layout", True, f"equal to the abstract written afresh from the database "
+                     f"({len(obstruction_layers)} obstructed layers)")
+    else:
+        wrong = lef_cover(view_text, fresh_text)
+        check.result("lef layout", not wrong, "differs from the abstract written afresh from the database only in "
+                     "obstructions that cover the abstract's" if not wrong else
+                     "differs from the abstract written afresh from the database", wrong)
     return pins
+
+
+def obstruction_rects(text):
+    section = re.search(r"^  OBS\s*$(.*?)^  END\s*$", text, re.S | re.M)
+    rects, layer = {}, None
+    for line in (section.group(1).splitlines() if section else []):
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            rects.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+    return rects
+
+
+# A level that keeps a released LEF passes when its view and the fresh abstract agree outside their
+# obstructions, and each obstruction of the fresh abstract lies inside one of the view's on its layer.
+def lef_cover(view_text, fresh_text):
+    outside = [re.sub(r"^  OBS\s*$.*?^  END\s*$", "", text, flags=re.S | re.M) for text in (view_text, fresh_text)]
+    if outside[0] != outside[1]:
+        return ["the LEF and the fresh abstract differ outside their obstructions"]
+    view, fresh = obstruction_rects(view_text), obstruction_rects(fresh_text)
+    wrong = []
+    for layer, rects in sorted(fresh.items()):
+        for rect in rects:
+            if not any(other[0] <= rect[0] + 1e-4 and other[1] <= rect[1] + 1e-4 and other[2] >= rect[2] - 1e-4
+                       and other[3] >= rect[3] - 1e-4 for other in view.get(layer, [])):
+                wrong.append(f"{layer}: layout obstruction {rect} outside the LEF's {view.get(layer, [])}")
+    return wrong
 
 
 # netlist

@@ -73,6 +73,12 @@ export CTS_CLUSTER_DIAMETER = 25
 # the fast and typical views limit it to 320 ps, so slew is repaired with a margin.
 export SLEW_MARGIN = 20
 
-# routing and final report; the stock metrics are replaced by the hooks' own corner reports
+# routing
+# The LEF of release 1.2 is the stripe's view, and the router keeps within its obstructions.
+export LSF_RELEASED_LEF = $(LSF_ROOT)/release/1.2/lsf_stripe.lef
+export PRE_GLOBAL_ROUTE_TCL = $(LSF_ROOT)/flow/lsf_stripe/route_margin.tcl
+export POST_DETAIL_ROUTE_TCL = $(LSF_ROOT)/flow/lsf_stripe/route_margin_clear.tcl
+
+# final report; the stock metrics are replaced by the hooks' own corner reports
 export SKIP_REPORT_METRICS = 1
 export POST_FINAL_REPORT_TCL = $(LSF_ROOT)/flow/final_report.tcl

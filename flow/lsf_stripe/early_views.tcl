@@ -16,6 +16,6 @@ estimate_parasitics -placement
 write_timing_model -library_name lsf_stripe_$corner $views/lsf_stripe_$corner.lib
 
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $views/lsf_stripe.lef
+  file copy -force $::env(LSF_RELEASED_LEF) $views/lsf_stripe.lef
   write_verilog $views/lsf_stripe.v
 }

@@ -45,16 +45,16 @@ proc report_spread {label rows} {
   return $mean
 }
 
-# registers reached from each port but the clock, the scan ports and bist_en through logic alone,
-# as sign-off counts port registers; found on the database, since the timer's fanin search crashed
-# in a routed session
+# registers reached from each port but the clock, the scan enable and bist_en through logic alone,
+# as sign-off counts port registers, the first and last flop of each scan chain among them; found on
+# the database, since the timer's fanin search crashed in a routed session
 proc is_register {instance} {
   return [expr {[$instance findITerm CLK] ne "NULL" && ![string match ICG* [[$instance getMaster] getName]]}]
 }
 proc port_register_pins {} {
   set port_side [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp {^(clk|scan_|bist_en$)} [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(clk|scan_en|bist_en)$} [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list [$bterm getNet]]
     set seen [dict create]

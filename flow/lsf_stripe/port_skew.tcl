@@ -3,31 +3,23 @@
 # 1.2, and the long-net split above puts up to three more buffers on some of its branches. Each port
 # register whose arrival in the placement estimate lies more than port_skew_window ps from the
 # target moves to the ungated leaf net within port_skew_reach um whose registers arrive nearest the
-# target, if that net has fewer than 24 registers. Moving a sink adds no buffer, and the leaf nets
-# keep their drivers. The port registers are those that port_register_pins finds, listed once
-# in signoff_port_pins for this step and the next.
+# target, if that net has fewer than 24 registers and its pins then span at most port_skew_span um,
+# the length above which the long-net split cuts a clock net. Moving a sink adds no buffer. A leaf
+# buffer that the moves leave without loads is taken out. The port registers are those that
+# port_register_pins finds, listed once in signoff_port_pins for this step and the next.
 set port_skew_window 15.0
 set port_skew_reach 60.0
+set port_skew_span 50.0
 
 proc leaf_nets {} {
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || ![ungated $net]} continue
-    set clock_pins {}
-    foreach sink [$net getITerms] {
-      if {[[$sink getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$sink getInst] getMaster] getName]]} {
-        lappend clock_pins [$sink getInst]
-      }
-    }
-    if {[llength $clock_pins] == 0} continue
+  foreach leaf [ungated_leaves] {
+    lassign $leaf net x y registers
     set sum 0.0
-    foreach register $clock_pins {
+    foreach register $registers {
       set sum [expr {$sum + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
     }
-    lassign [$inst getLocation] x y
-    lappend leaves [list $net [expr {$sum / [llength $clock_pins]}] $x $y [llength $clock_pins]]
+    lappend leaves [list $net [expr {$sum / [llength $registers]}] $x $y [llength $registers]]
   }
   return $leaves
 }
@@ -45,6 +37,10 @@ foreach row [arrivals $skew_clock_pins] {
     lassign $leaf net mean x y count
     set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / double([$block getDbUnitsPerMicron])}]
     if {$distance > $port_skew_reach || $count >= 24} continue
+    set span [$net getTermBBox]
+    set width [expr {max([$span xMax], $register_x) - min([$span xMin], $register_x)}]
+    set height [expr {max([$span yMax], $register_y) - min([$span yMin], $register_y)}]
+    if {($width + $height) / double([$block getDbUnitsPerMicron]) > $port_skew_span} continue
     set score [expr {abs($mean - $target)}]
     if {$score < abs($arrival - $target) - 5.0 && ($best eq "" || $score < $best_score)} {
       set best $leaf
@@ -62,6 +58,16 @@ foreach row [arrivals $skew_clock_pins] {
   incr moved
   puts [format "port register %s from %s (%.1f ps) to %s (%.1f ps)" $name [$old_net getName] $arrival [$net getName] [lindex $best 1]]
 }
+set emptied 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr emptied
+}
+puts "leaf buffers left without loads and taken out: $emptied"
 estimate_parasitics -placement
 report_spread "port registers moved: $moved" [arrivals $skew_clock_pins]
 set mean [report_spread "port registers of the flow's constraints" [arrivals $port_clock_pins]]

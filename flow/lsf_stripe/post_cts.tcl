@@ -12,19 +12,24 @@ proc ungated {net} {
   return 1
 }
 
-# ungated leaf nets of the register tree, by the place of their buffer
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || ![ungated $net]} continue
-  foreach sink [$net getITerms] {
-    if {[[$sink getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$sink getInst] getMaster] getName]]} {
-      lappend leaves [list $net {*}[$inst getLocation]]
-      break
+# ungated leaf nets of the register tree, with their registers and the place of their buffer
+proc ungated_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![ungated $net]} continue
+    set registers {}
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$sink getInst] getMaster] getName]]} {
+        lappend registers [$sink getInst]
+      }
     }
+    if {[llength $registers]} { lappend leaves [list $net {*}[$inst getLocation] $registers] }
   }
+  return $leaves
 }
+set leaves [ungated_leaves]
 
 # macros on the register tree
 # Each macro gets a buffer of its own, a copy of the nearest leaf buffer on the same parent net
@@ -185,6 +190,12 @@ puts [format "delay buffers taken out ahead of the register tree: %d, port regis
 set signoff_port_pins [port_register_pins]
 source $::env(LSF_ROOT)/flow/lsf_stripe/port_skew.tcl
 source $::env(LSF_ROOT)/flow/lsf_stripe/register_mean.tcl
+
+# The input and output budgets count from a register whose arrival lay at the mean when the
+# constraints were read, and the steps above moved that mean, so they are read once more.
+source $::env(LSF_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 set clock_slew_target 45.0
 source $::env(LSF_ROOT)/flow/post_cts_repair.tcl

@@ -7,15 +7,14 @@
 # the leaf buffer of a port register still more than 40 ps from the mean moves one flavour toward
 # it. The timing repair that follows answers for the paths between the branches. The port
 # registers are those of signoff_port_pins.
-proc mean_of {pins} {
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-  return [expr {$sum / [llength $pins]}]
+# The mean leaves the macros out, as sign-off's does.
+source $::env(LSF_ROOT)/flow/mean_arrival.tcl
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match fakeram_* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend register_clock_pins $pin }
 }
-
-set register_clock_pins [all_registers -clock_pins]
-set register_mean [mean_of $register_clock_pins]
-set port_mean [mean_of $signoff_port_pins]
+set register_mean [mean_arrival $register_clock_pins]
+set port_mean [mean_arrival $signoff_port_pins]
 puts [format "registers %d, mean arrival %.1f ps; port registers %d, mean %.1f ps" \
   [llength $register_clock_pins] $register_mean [llength $signoff_port_pins] $port_mean]
 
@@ -64,9 +63,9 @@ foreach candidate [lsort -integer -index 0 $candidates] {
   lassign $candidate level name master
   replace_cell [get_cells $name] $master
   incr faster
-  if {$faster % 25 == 0} { set register_mean [mean_of $register_clock_pins] }
+  if {$faster % 25 == 0} { set register_mean [mean_arrival $register_clock_pins] }
 }
-set register_mean [mean_of $register_clock_pins]
+set register_mean [mean_arrival $register_clock_pins]
 puts [format "clock cells off the port and macro paths made SLVT: %d of %d; registers' mean arrival %.1f ps" \
   $faster [llength $candidates] $register_mean]
 
@@ -92,4 +91,4 @@ foreach pin $signoff_port_pins {
   set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $register_mean))}]
 }
 puts [format "leaf buffers moved toward the registers' mean: %d; port registers' mean %.1f ps, farthest %.1f ps from the registers' mean %.1f ps" \
-  $leaves [mean_of $signoff_port_pins] $worst $register_mean]
+  $leaves [mean_arrival $signoff_port_pins] $worst $register_mean]
