@@ -103,9 +103,11 @@ BIST_DEMO_LEVEL_FAULT := +fault_stripe=0 +fault_macro=7 +stuck_bit=5 +stuck_valu
 .PHONY: bist-demo bist-demo-damaged
 
 # bist_demo_build FOLDER DESIGN: the bench on the RTL or on the netlists, with the kit cells in every flavour
+# The kit's flip-flop primitives update at once under Verilator, so a flop that drives a clock gate's
+# enable would reach the other flops at the same edge. The cells are written with nonblocking flops.
 define bist_demo_build
 	mkdir -p $(1)
-	$(PYTHON) scripts/kit_cells.py $(1)/cells.v
+	$(PYTHON) scripts/kit_cells.py --nonblocking $(1)/cells.v
 	$(VERILATOR) $(BIST_DEMO_FLAGS) -Mdir $(1)/obj $(BIST_DEMO_MODELS) $(2) -v $(1)/cells.v \
 		tests/bist_demo/bist_demo_tb.sv > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
 endef
