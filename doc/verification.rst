@@ -379,6 +379,15 @@ exactly the faulted macro's bit set. ``make bist-demo-damaged`` runs the RTL
 once expecting the flag in stripe 1 and once with a limit of 20,000 cycles, and
 passes only when both runs fail.
 
+The netlist builds use the kit's cell models with each flip-flop written as
+a register with a nonblocking assignment (``scripts/kit_cells.py
+--nonblocking``). Verilator applies the output of the kit's flip-flop
+primitives at once and evaluates the flops that feed a clock gate's enable
+ahead of the others, so with the kit's own models those flops reached the rest
+at the same clock edge. On release 1.3's netlists the BIST wrappers then read
+their byte flags one cycle early and all 32 flags read failing. A flop
+primitive that the script cannot rewrite stops the build.
+
 The gate-level runs are two-state. Icarus, which is four-state, did not reach
 the start of the BIST run within 10 minutes on these netlists, and a 90-minute
 run was stopped by its time-out, so no four-state gate-level BIST run has been
@@ -569,6 +578,19 @@ such line. ``make stripe-lef-kept-damaged`` moves the first pin of the LEF
 (``bist_cmd_addr[0]``) by one M4 track of 48 nm along the edge and passes
 only when the check fails on that copy. On the build of run ``signoff_5``
 both passed.
+
+``write_abstract_lef`` bounds each layer's obstruction by the extent of the
+routed wires, which changes with every route. The stripe of release 1.3
+therefore hands off release 1.2's LEF (``release/1.2/lsf_stripe.lef``) as its
+view, and its flow blocks every routing layer outside that LEF's obstruction
+rectangle (0 0.481 141.318 198.113 um) from global routing until detailed
+routing ends (``flow/lsf_stripe/route_margin.tcl``). ``make views-check``
+then holds the layout within the LEF: its pins must equal the layout's, the
+rest of the file must equal an abstract written afresh from the final
+database outside the obstructions, and every obstruction of that abstract
+must lie inside the LEF's on the same layer. ``make views-check-damaged``
+shortens the LEF's obstructions by 1 um at the top and passes only when the
+check fails with a layout obstruction outside the LEF's.
 
 Top outline and pins
 ~~~~~~~~~~~~~~~~~~~~

@@ -453,6 +453,15 @@ stripes.
      - 0 (global route)
      - 0 (router)
      - not read
+   * - stripe_gates_5
+     - 9f1b66f
+     - views, timing sign-off FAIL
+     - +22.9
+     - 0
+     - +7.9 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - not read
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the

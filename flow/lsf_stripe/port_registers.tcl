@@ -45,16 +45,16 @@ proc report_spread {label rows} {
   return $mean
 }
 
-# registers reached from each port but the clock, the scan enable and bist_en through logic alone,
-# as sign-off counts port registers, the first and last flop of each scan chain among them; found on
-# the database, since the timer's fanin search crashed in a routed session
+# registers reached from each port but the clock and the scan enable through logic alone, as
+# sign-off counts port registers in func and bist mode, the first and last flop of each scan chain
+# among them; found on the database, since the timer's fanin search crashed in a routed session
 proc is_register {instance} {
   return [expr {[$instance findITerm CLK] ne "NULL" && ![string match ICG* [[$instance getMaster] getName]]}]
 }
 proc port_register_pins {} {
   set port_side [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp {^(clk|scan_en|bist_en)$} [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(clk|scan_en)$} [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} continue
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list [$bterm getNet]]
     set seen [dict create]
@@ -66,7 +66,7 @@ proc port_register_pins {} {
       foreach iterm [$net getITerms] {
         if {$forward != [$iterm isInputSignal]} continue
         set instance [$iterm getInst]
-        if {[[$instance getMaster] isBlock]} continue
+        if {[[$instance getMaster] isBlock] || [string match ICG* [[$instance getMaster] getName]]} continue
         if {[is_register $instance]} {
           dict set port_side [$instance getName] [get_pins "[$instance getName]/CLK"]
           continue

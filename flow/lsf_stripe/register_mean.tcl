@@ -41,9 +41,11 @@ foreach pin [get_pins -hierarchical */clk -filter "direction == input"] {
 }
 
 # Leaf drivers go first, then the cells above them, in groups of 25, until the registers' mean lies
-# within register_mean_margin ps of the port registers' mean. Swapping them all at once brought that
-# mean 80 ps below the port registers in the estimate of a development run.
-set register_mean_margin 15.0
+# register_mean_margin ps below the port registers' mean. Routing brought the port registers 14 ps
+# earlier than the others against the placement estimate in run stripe_gates_5, hence the negative
+# margin. Swapping them all at once brought that mean 80 ps below the port registers in the
+# estimate of a development run.
+set register_mean_margin -10.0
 set candidates {}
 foreach instance [[ord::get_db_block] getInsts] {
   set master [[$instance getMaster] getName]
