@@ -4,6 +4,7 @@ set database $::env(LSF_TRIAL_ODB)
 set spef ""
 if {[info exists ::env(LSF_TRIAL_SPEF)]} { set spef $::env(LSF_TRIAL_SPEF) }
 set cts_log $::env(LSF_TRIAL_CTS_LOG)
+set shift_output $::env(LSF_PORT_TAP_SHIFT_OUT)
 foreach file [concat $database $spef $cts_log] {
   if {![file readable $file] || [file size $file] == 0} { error "spine lead: missing input $file" }
 }
@@ -26,17 +27,7 @@ set ::clock_tree_built 1
 source $::env(LSF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival <= 0.0 || $arrival > 1e6} {
-      error "spine lead: no clock arrival at [get_full_name $pin]"
-    }
-    set sum [expr {$sum + $arrival}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
+source $::env(LSF_ROOT)/flow/mean_arrival.tcl
 set latency [balance_figure LSF_STRIPE_PORT_LATENCY_FILE]
 set spine_clocks [spine_port_clock_pins]
 set spine_mean [mean_arrival $spine_clocks]
@@ -76,3 +67,54 @@ set file [open $output w]
 puts $file "# written by scripts/spine_lead.tcl from $database and $cts_log: ps by which the spine's port registers lead the stripes' in the estimate at clock tree synthesis"
 puts $file [format %.1f $lead]
 close $file
+
+# port register taps
+# Each tap that holds port registers of the top gets the shift from the mean arrival of all its
+# registers in the estimate, as the trial's clock tree step printed it, to the routed arrival of its
+# port registers midway between early and late, the clock report's measure.
+set estimates [dict create]
+foreach {line tap count arrival} [regexp -all -inline -line {^(clkbuf_tap_\S+)\s+(\d+) registers, mean arrival (\S+) ps} $text] {
+  dict set estimates $tap $arrival
+}
+if {![dict size $estimates]} { error "spine lead: $cts_log holds no tap arrival" }
+
+proc tap_of {pin} {
+  for {set step 0} {$step < 16} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {[string match clkbuf_tap_* [get_full_name $cell]] && ![string match clkbuf_tap_delay* [get_full_name $cell]]} {
+      return [get_full_name $cell]
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} break
+  }
+  error "spine lead: no tap above [get_full_name $pin]"
+}
+
+set port_taps [dict create]
+foreach pin [top_port_clock_pins] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || $late <= 0.0 || $late > 1e6} {
+    error "spine lead: no clock arrival at [get_full_name $pin]"
+  }
+  dict lappend port_taps [tap_of $pin] [expr {($early + $late) / 2}]
+}
+set file [open $shift_output w]
+puts $file "# written by scripts/spine_lead.tcl from $database and $cts_log: by tap, ps from the mean arrival of its registers in the estimate at clock tree synthesis to its port registers' routed arrival midway between early and late, slow corner"
+set sum 0.0
+set count 0
+foreach tap [lsort [dict keys $port_taps]] {
+  if {![dict exists $estimates $tap]} { error "spine lead: $cts_log gives no estimate for $tap" }
+  set times [dict get $port_taps $tap]
+  set routed [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set shift [expr {$routed - [dict get $estimates $tap]}]
+  puts [format "routed: %-32s %3d port registers at %.1f ps, estimate %.1f ps, shift %+.1f ps" $tap [llength $times] \
+    $routed [dict get $estimates $tap] $shift]
+  puts $file [format "%s %.1f" $tap $shift]
+  set sum [expr {$sum + [tcl::mathop::+ {*}$times]}]
+  incr count [llength $times]
+}
+close $file
+puts [format "routed: top port registers (%d) at %.1f ps midway at the slow corner" $count [expr {$sum / $count}]]

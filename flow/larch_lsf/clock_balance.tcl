@@ -48,6 +48,59 @@ proc spine_port_clock_pins {} {
   return [dict values $found]
 }
 
+# the registers behind the top's level link, stripe timing and field stream ports, which the clock
+# report compares with release 1.2
+proc top_port_clock_pins {} {
+  set registers [get_cells -of_objects [concat \
+    [get_fanout -from [get_ports -filter "direction == input" {lk_* st_* fs_*}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports -filter "direction == output" {lk_* st_* fs_*}] -startpoints_only -flat]]]
+  set pins [get_pins -of_objects $registers -filter "lib_pin_name == CLK"]
+  if {![llength $pins]} { error "clock balance: no register behind the top's ports" }
+  return $pins
+}
+
+# the mean arrival at the port registers of release 1.2, midway between early and late, from the
+# clock report's reference file
+proc released_arrival {variable level corner} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    error "clock balance: $variable names no readable file"
+  }
+  set file [open $::env($variable)]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line $lines {
+    if {[llength $line] == 6 && [lindex $line 0] eq $level && [lindex $line 1] eq $corner} {
+      set arrival [lindex $line 5]
+      if {[string is double -strict $arrival]} { return $arrival }
+    }
+  }
+  error "clock balance: no port register arrival of the $level at the $corner corner in $::env($variable)"
+}
+
+# Each tap's shift from its registers' estimate at clock tree synthesis to its port registers'
+# routed arrival, by tap name, as scripts/spine_lead.tcl writes it. The routed trial itself is
+# built without it, which its variable states by naming no file but "none".
+proc port_tap_shifts {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "clock balance: $variable names no file"
+  }
+  set path $::env($variable)
+  if {$path eq "none"} { return {} }
+  if {![file readable $path]} { error "clock balance: $variable names $path, which does not exist" }
+  set file [open $path]
+  set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#.*)?$}]
+  close $file
+  set shifts [dict create]
+  foreach line $lines {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "clock balance: unread line in $path: $line"
+    }
+    dict set shifts {*}$line
+  }
+  if {![dict size $shifts]} { error "clock balance: $path holds no tap" }
+  return $shifts
+}
+
 proc stripe_clock_pins {} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == lsf_stripe" *] -filter "lib_pin_name == clk"]
   if {[llength $pins] != 4} { error "clock balance: [llength $pins] stripe clock pins, 4 expected" }

@@ -84,9 +84,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 35 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # The clock balance reads the stripe's port register latency, measured on its views, and the spine's
-# lead, measured on a routed trial of the top, from these files (mk/top_balance.mk).
+# lead and each port register tap's shift, measured on a routed trial of the top, from these files
+# (mk/top_balance.mk), and holds the top's port registers to release 1.2's arrival from the clock
+# report's reference.
 export LSF_STRIPE_PORT_LATENCY_FILE ?= $(LSF_STRIPE_VIEWS)/lsf_stripe_port_latency.txt
 export LSF_SPINE_CLOCK_LEAD_FILE ?= $(LSF_BUILD)/larch_lsf_trial/spine_clock_lead.txt
+export LSF_PORT_TAP_SHIFT_FILE ?= $(LSF_BUILD)/larch_lsf_trial/port_tap_shift.txt
+export LSF_PORT_ARRIVAL_REFERENCE ?= $(LSF_ROOT)/release/1.2/port_arrival.txt
 
 # The stripes' inputs limit slew to 320 ps, and extraction read the spine's nets to the four stripes'
 # lv_data pins at up to 380 ps after a repair with a margin of 20%, so the margin is 30%.

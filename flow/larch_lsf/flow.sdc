@@ -24,9 +24,11 @@ set_max_transition 240 [current_design]
 set_input_delay {*}$outside -min -12 [get_ports {lk_valid lk_data[*]}]
 
 # In shift mode, which reaches the spine's first scan flops through the clock mux's other leg, the
-# routed top of run top_route_7 missed hold by 2.5 ps at the fast corner on tst_si[50]. The flow
-# repairs the scan inputs' hold 10 ps beyond their budget.
-set_input_delay {*}$outside -min -10 [get_ports tst_si[*]]
+# routed top of run signoff_6 missed hold by 1.4 ps at the fast corner on tst_si[51]. The flow had
+# repaired that path to +10.1 ps at global routing against a budget 10 ps tighter, so it lost
+# 21.5 ps to sign-off, where the north head's taps arrive later than estimated. The flow repairs the
+# scan inputs' hold 25 ps beyond their budget.
+set_input_delay {*}$outside -min -25 [get_ports tst_si[*]]
 
 # The fs_stall register stands at its pin, and its path is the top's tightest at the slow corner. The
 # flow repairs its hold against the port's own budget, without the flow's margin.
