@@ -462,6 +462,24 @@ stripes.
      - 0 (global route)
      - 0 (router)
      - not read
+   * - stripe_gates_6
+     - 89848ed
+     - views, timing sign-off passed
+     - +20.6
+     - 0
+     - +1.75 (SS)
+     - 0 (global route)
+     - 0 (router)
+     - not read
+   * - top_balance
+     - c99a481
+     - routed, timing sign-off passed
+     - +30.2
+     - 0
+     - +6.6 (FF, shift)
+     - not read
+     - not read
+     - not read
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
