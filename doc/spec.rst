@@ -524,18 +524,40 @@ the stripe's flow settings). The figure is the routed mean of release 1.2 at
 SS, 277.7 ps (run ``signoff_5``), plus the 26.7 ps by which the estimate of
 release 1.1 at this stage lay above its routed figure (302.9 against
 276.2 ps). The port registers here are those timed from an input or to an
-output, the scan ports aside. The gated registers then arrive later than the
-ungated ones, and the timing repair of the same stage answers for the paths
-between them. In run ``signoff_6`` the stage took out 5 buffers
-and left the port registers' mean at 309.4 ps in the estimate.
+output, the scan ports aside. In run ``signoff_6`` the stage took out 5
+buffers and left the port registers' mean at 309.4 ps in the estimate.
+
+Sign-off holds every register on a port path within 50 ps of the mean clock
+arrival of all the registers, and the gated registers, four fifths of the
+stripe's, then arrive later than the ungated ones. Three steps follow, each
+on the port registers as sign-off counts them: every register reached from
+an input or ahead of an output through logic alone, the clock and
+``scan_en`` aside, 129 in func mode and 130 in bist mode. A port register more
+than 15 ps from 304.4 ps moves to the ungated leaf net within 60 um whose
+registers arrive nearest to it, if that net keeps fewer than 24 registers and
+its pins then span at most 50 um, and a leaf buffer left without loads is
+taken out. The clock buffers and gates that clock neither a port register nor
+a macro are then made SLVT of the same size, leaf drivers first, until the
+mean of all registers lies 10 ps below the port registers' mean in the
+estimate, since routing brings the port registers earlier than the rest. A
+leaf buffer of a port register still more than 40 ps from that mean moves one
+flavour toward it. The constraints are read again, since the port budgets
+count from the register that lay at the mean when they were first read, and
+the timing repair answers for the paths between the branches.
 
 Every clock buffer whose loads see more than 45 ps at the slow corner in the
 placement estimate is then made larger. Every pin of the routed tree must
 stay within 60 ps of slew at the slow corner, and so at every corner. The
 extra buffers can move a port register's clock away from the mean arrival of
-the port registers, which must stay within 50 ps, so an ECO stage on the
-routed database swaps the leaf buffers of port registers that arrive more
-than 20 ps from that mean to a slower or faster Vt of the same footprint.
+all the registers, which it must stay within 50 ps of, so an ECO stage on the
+routed database swaps the leaf buffer of each port register that arrives more
+than 20 ps from that mean one Vt flavour toward it, at the same footprint.
+
+The stripe hands off release 1.2's LEF. Its obstructions end where release
+1.2's routed wires ended (0 0.481 141.318 198.113 um), so the flow blocks
+every routing layer outside that rectangle from global routing until detailed
+routing ends, and the hand-off check holds the routed layout inside it
+(verification plan, section Stripe LEF).
 
 Top distribution
 ~~~~~~~~~~~~~~~~
@@ -556,7 +578,12 @@ balances the registers below each tap.
 
 The taps lie at different depths of the chains, so buffers ahead of each tap
 delay it until the mean clock arrival of its registers at the slow corner is
-within 12 ps of the latest tap's. The top's clock tree stage then balances
+within 12 ps of the latest tap's. The top's port registers, behind the
+``lk_*``, ``st_*`` and ``fs_*`` ports, keep release 1.2's arrival, and routing
+moves each tap by a different amount. A tap whose registers are at least a
+tenth port registers therefore stops taking buffers once its estimate,
+corrected by the shift that the routed trial measured for that tap, lies
+within 12 ps of release 1.2's 617.5 ps at SS (``release/1.2/port_arrival.txt``). The top's clock tree stage then balances
 the spine against the stripes. The spine's port registers are the spine's
 registers that exchange data with the stripes, the same registers that the
 clock report compares with the stripes' port registers against its limit of
@@ -570,7 +597,9 @@ stripes' port registers.
 The stage reads the latency and the lead from two files, each a single
 number in ps below a comment line that names the script and the database that
 wrote it. A missing file or a file without exactly one number stops the
-stage. ``make top-cts`` depends on both, and a figure newer than the top's
+stage. The tap shifts are one line a tap, its name and its shift in ps, and
+an unread line, a file without a tap or a port register tap without a shift
+stops the stage. The routed trial is itself built without shifts. ``make top-cts`` depends on both, and a figure newer than the top's
 clock tree database removes that database, so the stage and every stage after
 it run again.
 
@@ -590,6 +619,11 @@ it run again.
    * - spine lead
      - ``spine_clock_lead.txt`` in ``build/flow/larch_lsf_trial``,
        ``LSF_SPINE_CLOCK_LEAD_FILE``
+     - ``scripts/spine_lead.tcl``
+     - ``top-spine-lead``
+   * - shift of each port register tap
+     - ``port_tap_shift.txt`` in ``build/flow/larch_lsf_trial``,
+       ``LSF_PORT_TAP_SHIFT_FILE``
      - ``scripts/spine_lead.tcl``
      - ``top-spine-lead``
 
