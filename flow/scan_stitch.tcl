@@ -13,6 +13,19 @@ proc net_of {block iterm name} {
   return $net
 }
 
+# the chain with the ungated flop nearest each end moved to that end
+proc ungated_ends {order} {
+  set ungated [lmap member $order {is_ungated $member}]
+  set head [lsearch -exact $ungated 1]
+  set tail [lsearch -exact -all $ungated 1]
+  set tail [lindex $tail end]
+  if {$head < 0 || $head == $tail} { utl::error FLW 903 "scan stitch: a chain with fewer than two ungated flops" }
+  set first [lindex $order $head]
+  set last [lindex $order $tail]
+  set middle [lreplace [lreplace $order $tail $tail] $head $head]
+  return [concat [list $first] $middle [list $last]]
+}
+
 # Chains start and end on the edge that holds the scan pins (SCAN_PIN_EDGE, west or north). The flops
 # are cut into bands that run away from that edge, one band a chain, taken along the edge.
 set pin_edge [expr {[info exists ::env(SCAN_PIN_EDGE)] ? $::env(SCAN_PIN_EDGE) : "west"}]
@@ -46,6 +59,57 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set ports [lsort -integer $band_order -index 1 $ports]
 
+# Sign-off counts a chain's first and last flops as port registers, and a flop behind a clock gate
+# cannot be brought to the port registers' clock arrival. With SCAN_ENDS_UNGATED, a band with fewer
+# than two ungated flops trades gated flops for the nearest ungated flops of bands that have more,
+# and the ungated flop nearest each end of a chain then takes that end.
+set ends_ungated [expr {[info exists ::env(SCAN_ENDS_UNGATED)] && $::env(SCAN_ENDS_UNGATED)}]
+proc is_ungated {member} {
+  set net [[[lindex $member 0] findITerm CLK] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+if {$ends_ungated} {
+  set bands {}
+  set start 0
+  for {set index 0} {$index < $chains} {incr index} {
+    set length [expr {$total / $chains + ($index < $total % $chains ? 1 : 0)}]
+    lappend bands [list $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  proc ungated_count {flops band} {
+    set count 0
+    for {set position [lindex $band 0]} {$position <= [lindex $band 1]} {incr position} {
+      incr count [is_ungated [lindex $flops $position]]
+    }
+    return $count
+  }
+  set traded 0
+  foreach band $bands {
+    lassign $band first last
+    while {[ungated_count $flops $band] < 2} {
+      set best ""
+      foreach other $bands {
+        if {$other eq $band || [ungated_count $flops $other] < 3} continue
+        for {set position [lindex $other 0]} {$position <= [lindex $other 1]} {incr position} {
+          if {![is_ungated [lindex $flops $position]]} continue
+          set distance [expr {min(abs($position - $first), abs($position - $last))}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best eq ""} { utl::error FLW 904 "scan stitch: too few ungated flops for the chain ends" }
+      for {set position $first} {[is_ungated [lindex $flops $position]]} {incr position} {}
+      set gated [lindex $flops $position]
+      lset flops $position [lindex $flops $best]
+      lset flops $best $gated
+      incr traded
+    }
+  }
+  puts "scan stitch: $traded gated flops traded between bands for ungated chain ends"
+}
+
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set start 0
@@ -62,6 +126,10 @@ foreach port $ports {
   set outward [lsort -integer $away -index $along [lrange $members 0 [expr {$half - 1}]]]
   set inward [lsort -integer $back -index $along [lrange $members $half end]]
   set order [concat $outward $inward]
+
+  if {$ends_ungated} {
+    set order [ungated_ends $order]
+  }
 
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {

@@ -41,6 +41,7 @@ export SCAN_IN = scan_in
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_OUT = scan_out
 export SCAN_FIRST = 0
+export SCAN_ENDS_UNGATED = 1
 
 # timing corners: the fakeram's typical view stands in at both
 export CORNERS = slow fast

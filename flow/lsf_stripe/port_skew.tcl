@@ -1,12 +1,13 @@
 # port register skew
 # A third of the registers sit behind clock gates, so the register tree is sparser than in release
 # 1.2, and the long-net split above puts up to three more buffers on some of its branches. Each port
-# register whose arrival in the placement estimate lies more than port_skew_window ps from the
-# target moves to the ungated leaf net within port_skew_reach um whose registers arrive nearest the
+# register on an ungated leaf net whose arrival in the placement estimate lies more than
+# port_skew_window ps from the target moves to the ungated leaf net within port_skew_reach um whose registers arrive nearest the
 # target, if that net has fewer than 24 registers and its pins then span at most port_skew_span um,
 # the length above which the long-net split cuts a clock net. Moving a sink adds no buffer. A leaf
-# buffer that the moves leave without loads is taken out. The port registers are those that
-# port_register_pins finds, listed once in signoff_port_pins for this step and the next.
+# buffer that the moves leave without loads is taken out. A port register behind a clock gate stays
+# there, since on an ungated net it would load a new value every cycle. The port registers are those
+# that port_register_pins finds, listed once in signoff_port_pins for this step and the next.
 set port_skew_window 15.0
 set port_skew_reach 60.0
 set port_skew_span 50.0
@@ -31,6 +32,7 @@ foreach row [arrivals $skew_clock_pins] {
   lassign $row name arrival
   if {abs($arrival - $target) <= $port_skew_window} continue
   set register [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+  if {![ungated [[$register findITerm CLK] getNet]]} continue
   lassign [$register getLocation] register_x register_y
   set best ""
   foreach leaf $leaves {

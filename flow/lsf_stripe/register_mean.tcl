@@ -65,8 +65,12 @@ foreach candidate [lsort -integer -index 0 $candidates] {
   lassign $candidate level name master
   replace_cell [get_cells $name] $master
   incr faster
-  if {$faster % 25 == 0} { set register_mean [mean_arrival $register_clock_pins] }
+  if {$faster % 25 == 0} {
+    estimate_parasitics -placement
+    set register_mean [mean_arrival $register_clock_pins]
+  }
 }
+estimate_parasitics -placement
 set register_mean [mean_arrival $register_clock_pins]
 puts [format "clock cells off the port and macro paths made SLVT: %d of %d; registers' mean arrival %.1f ps" \
   $faster [llength $candidates] $register_mean]
