@@ -480,6 +480,24 @@ stripes.
      - not read
      - not read
      - not read
+   * - signoff_7
+     - fbe72ed
+     - sign-off, FAIL at both levels
+     - +24.9 stripe, +24.5 top
+     - 0
+     - +5.0 stripe, -1.1 top (FF, shift)
+     - 0 (global route)
+     - 0 (router), 0 (DRC)
+     - not read
+   * - stripe_gates_7
+     - ac661ff
+     - routed, timing and equivalence passed
+     - +48.5
+     - 0
+     - +5.4 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - not read
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
