@@ -807,6 +807,13 @@ enable on ``scan_en``, so every clock runs in shift mode. ASAP7's SDFH has
 only an inverted output, so the chains invert at each flop, which the shift
 simulation allows for.
 
+From commit ac661ff each stripe chain begins and ends on a flop that no clock
+gate clocks. Sign-off counts a chain's first and last flops as port
+registers, and only an ungated flop can be brought to the port registers'
+clock arrival. A band of flops with fewer than two ungated flops trades gated
+flops for the nearest ungated flops of another band, which moved two flops in
+run ``stripe_gates_7``. The spine's chains are stitched as before.
+
 Size
 ----
 
