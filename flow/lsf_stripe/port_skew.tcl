@@ -2,12 +2,13 @@
 # A third of the registers sit behind clock gates, so the register tree is sparser than in release
 # 1.2, and the long-net split above puts up to three more buffers on some of its branches. Each port
 # register on an ungated leaf net whose arrival in the placement estimate lies more than
-# port_skew_window ps from the target moves to the ungated leaf net within port_skew_reach um whose registers arrive nearest the
-# target, if that net has fewer than 24 registers and its pins then span at most port_skew_span um,
-# the length above which the long-net split cuts a clock net. Moving a sink adds no buffer. A leaf
-# buffer that the moves leave without loads is taken out. A port register behind a clock gate stays
-# there, since on an ungated net it would load a new value every cycle. The port registers are those
-# that port_register_pins finds, listed once in signoff_port_pins for this step and the next.
+# port_skew_window ps from the target moves to the ungated leaf net within port_skew_reach um whose
+# registers arrive nearest the target, if that net has fewer than 24 registers and its pins then
+# span at most port_skew_span um, the length above which the long-net split cuts a clock net.
+# Moving a sink adds no buffer. A leaf buffer that the moves leave without loads is taken out. A
+# port register behind a clock gate stays there, since on an ungated net it would load a new value
+# every cycle. The port registers are those that port_register_pins finds, listed once in
+# signoff_port_pins for this step and the next.
 set port_skew_window 15.0
 set port_skew_reach 60.0
 set port_skew_span 50.0
