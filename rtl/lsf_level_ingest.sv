@@ -12,6 +12,7 @@ module lsf_level_ingest
   input  logic                        pixel_ready,
   input  logic [63:0]                 read_data,
   output logic                        take,
+  output logic                        first_load_done,
   output logic                        pixel_take,
   output logic [TAPS*LEVEL_BITS-1:0]  pixel_levels,
   output logic [5:0]                  pixel_position,
@@ -89,6 +90,11 @@ module lsf_level_ingest
   assign pixel_take = head_pixel && !boot && (pixel_window == loaded_window) && (bucket >= BUCKET_COST) && pixel_ready;
   assign swap_go = spare_ready && (boot || head_line_item || (head_frame_item && frame_started));
   assign take = pixel_take || (swap_go && !boot);
+  // The stripe returns the credit that it keeps back at reset as the last read
+  // of its first load issues. That credit raises st_ready three cycles later,
+  // once the read has landed, and a pixel strobed then meets the request FIFO's
+  // head after the window set swap.
+  assign first_load_done = boot && issue_load && (load_step == 3'd7);
   assign shift_go = (loaded_window != pixel_window) && next_ready && !swap_go;
   // a frame lets the reads in flight land before the buffers swap
   assign block_issue = head_frame_item && !frame_started && !boot;

@@ -8,6 +8,7 @@ module lsf_request_fifo
   input  logic in_line,
   input  logic in_swap,
   input  logic take,
+  input  logic first_load_done,
   output logic head_valid,
   output logic head_frame,
   output logic head_line,
@@ -55,7 +56,7 @@ module lsf_request_fifo
         write_pointer <= write_pointer + 1'b1;
       end
       count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
-      credit <= take;
+      credit <= take || first_load_done;
     end
   end
 

@@ -48,8 +48,7 @@ module lsf_spine
   logic synchronized_reset_n;
   logic reset_n;
   logic pin_reset_n;
-  logic [2:0] stripe_reset_delay;
-  logic enable;
+  logic stripes_loaded;
 
   logic commit_pending;
   logic swap_busy;
@@ -93,23 +92,15 @@ module lsf_spine
   // that they are low from the third cycle after rst_n falls.
   assign pin_reset_n = reset_n && synchronized_reset_n;
 
-  // hold the ready outputs until every stripe's input reset register has released
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      stripe_reset_delay <= 3'd0;
-    end else begin
-      stripe_reset_delay <= {stripe_reset_delay[1:0], 1'b1};
-    end
-  end
-
-  assign enable = stripe_reset_delay[2];
-
   // north head
+  // The link opens only once every stripe has loaded its first window, as
+  // st_ready does, since a BIST start taken earlier would hold st_ready low
+  // beyond the 16 cycles after reset.
   lsf_link_interface u_link_interface (
     .clk(core_clk),
     .reset_n(reset_n),
     .pin_reset_n(pin_reset_n),
-    .enable(enable),
+    .enable(stripes_loaded),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
     .lk_data(lk_data),
@@ -169,7 +160,6 @@ module lsf_spine
     .clk(core_clk),
     .reset_n(reset_n),
     .pin_reset_n(pin_reset_n),
-    .enable(enable),
     .st_frame(st_frame),
     .st_line(st_line),
     .st_pixel(st_pixel),
@@ -179,6 +169,7 @@ module lsf_spine
     .commit_pending(commit_pending),
     .swap_busy(swap_busy),
     .pipeline_idle(pipeline_idle),
+    .stripes_loaded(stripes_loaded),
     .px_valid(px_valid),
     .px_frame(px_frame),
     .px_line(px_line),

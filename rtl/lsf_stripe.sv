@@ -94,6 +94,7 @@ module lsf_stripe
   logic head_line;
   logic head_swap;
   logic take;
+  logic first_load_done;
 
   lsf_request_fifo u_request_fifo (
     .clk(clk),
@@ -103,6 +104,7 @@ module lsf_stripe
     .in_line(request_line),
     .in_swap(request_swap),
     .take(take),
+    .first_load_done(first_load_done),
     .head_valid(head_valid),
     .head_frame(head_frame),
     .head_line(head_line),
@@ -135,6 +137,7 @@ module lsf_stripe
     .pixel_ready(pixel_ready),
     .read_data(level_read_data),
     .take(take),
+    .first_load_done(first_load_done),
     .pixel_take(pixel_take),
     .pixel_levels(pixel_levels),
     .pixel_position(pixel_position),

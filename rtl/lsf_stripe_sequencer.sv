@@ -12,7 +12,6 @@ module lsf_stripe_sequencer
   input  logic clk,
   input  logic reset_n,
   input  logic pin_reset_n,
-  input  logic enable,
 
   input  logic st_frame,
   input  logic st_line,
@@ -24,6 +23,7 @@ module lsf_stripe_sequencer
   output logic commit_pending,
   output logic swap_busy,
   output logic pipeline_idle,
+  output logic stripes_loaded,
 
   output logic px_valid,
   output logic px_frame,
@@ -101,10 +101,13 @@ module lsf_stripe_sequencer
     end
   end
 
+  // Each stripe keeps one credit back after reset and returns it once its
+  // first window is loaded, so st_ready waits for that load as it waits for a
+  // mark's.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!reset_n) begin
-        credit[s] <= 4'(CREDIT_COUNT);
+        credit[s] <= 4'(CREDIT_COUNT - 1);
       end else begin
         credit[s] <= credit_after[s];
       end
@@ -131,10 +134,10 @@ module lsf_stripe_sequencer
     end
   end
 
-  // wait for window loads after frame and line marks, and level set swap
+  // wait for window loads after reset, frame and line marks, and level set swap
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      mark_wait <= 1'b0;
+      mark_wait <= 1'b1;
       swap_busy <= 1'b0;
     end else if (transfer_frame || transfer_line) begin
       mark_wait <= 1'b1;
@@ -142,6 +145,15 @@ module lsf_stripe_sequencer
     end else if (mark_wait && credits_full_next) begin
       mark_wait <= 1'b0;
       swap_busy <= 1'b0;
+    end
+  end
+
+  // first windows loaded after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stripes_loaded <= 1'b0;
+    end else if (credits_full_next) begin
+      stripes_loaded <= 1'b1;
     end
   end
 
@@ -161,7 +173,7 @@ module lsf_stripe_sequencer
   // also feed st_ready's D input, because st_ready must be low in the cycle
   // after such a strobe transfers, before its input register shows it.
   assign mark_block = transfer_frame || transfer_line || (mark_wait && !credits_full_next) || (st_ready && (st_frame || st_line));
-  assign ready_next = enable && !admit_stop && all_have_credit && !mark_block;
+  assign ready_next = !admit_stop && all_have_credit && !mark_block;
 
   always_ff @(posedge clk) begin
     if (!pin_reset_n) begin

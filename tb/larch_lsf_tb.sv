@@ -643,7 +643,8 @@ module larch_lsf_tb;
     for (int s = 0; s < 4; s++)
       data_d1[s] = stream_data(s);
     valid_d1 = fs_valid;
-    if (fs_stall)
+    // a stall in reset holds no word of the pipeline that the reset clears
+    if (fs_stall && !in_reset)
       last_stall_cycle = cycle;
     stall_d2 = stall_d1;
     stall_d1 = fs_stall;
@@ -677,6 +678,7 @@ module larch_lsf_tb;
   endfunction
 
   function automatic void drop_expectations();
+    last_stall_cycle = -1000000;
     response_queue.delete();
     read_cycles.delete();
     for (int s = 0; s < 4; s++)

@@ -33,3 +33,8 @@ set_input_delay {*}$outside -min -25 [get_ports tst_si[*]]
 # The fs_stall register stands at its pin, and its path is the top's tightest at the slow corner. The
 # flow repairs its hold against the port's own budget, without the flow's margin.
 set_input_delay {*}$outside -min 10 [get_ports fs_stall]
+
+# In shift mode the scan clock reaches the spine's strobe input registers later than the core clock,
+# and the routed top of run signoff_7 missed hold by 1.1 ps at the fast corner on st_pixel. The flow
+# repairs the strobe inputs' hold 10 ps beyond their budget.
+set_input_delay {*}$outside -min -10 [get_ports {st_frame st_line st_pixel}]
