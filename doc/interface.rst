@@ -109,13 +109,15 @@ Level link
 ----------
 
 A word transfers in a cycle where ``lk_valid`` and ``lk_ready`` are both high.
-``lk_ready`` does not depend on ``lk_valid`` in the same cycle. Words enter an
-8-entry input FIFO and are decoded in order, one a cycle at most, from its
-head. A word that transfers in cycle c is decoded in cycle c+2 if no earlier
-word is still in the FIFO, and otherwise in the cycle after the word before
-it, unless it is held. The decoder holds a word at the head, and so fills the
-FIFO and lowers ``lk_ready``, in the cases listed under Ordering. When no word
-ahead of it is held, a word is decoded at most 12 cycles after it transfers.
+``lk_ready`` does not depend on ``lk_valid`` in the same cycle. Only
+transferred words are taken, so the host may withdraw or change a word before
+it transfers. Words enter an 8-entry input FIFO and are decoded in order, one a
+cycle at most, from its head. A word that transfers in cycle c is decoded in
+cycle c+2 if no earlier word is still in the FIFO, and otherwise in the cycle
+after the word before it, unless it is held. The decoder holds a word at the
+head, and so fills the FIFO and lowers ``lk_ready``, in the cases listed under
+Ordering. When no word ahead of it is held, a word is decoded at most 12 cycles
+after it transfers.
 
 Each word is one packet. Bits 63 to 60 give the opcode.
 
@@ -198,21 +200,26 @@ Configuration registers
    * - 0x04
      - BIST_CYCLES
      - R
-     - cycles from the decode of the BIST start to BIST done, of the last run,
-       or the cycles since the start during a run
+     - [15:0] cycles from the decode of the BIST start to BIST done, of the
+       last run, or the cycles since the start during a run, held at 65,535
+       once reached, [31:16] 0
    * - 0x08
      - BIST_CTRL
      - W
      - writing 1 to [0] starts a BIST run; other bits ignored
 
-A READ of any other address returns 0. A WRITE to any other address, or to a
-read-only register, has no effect. Macros m = 0 to 5 of a stripe are its kernel
-macros, m = 6 its level buffer 0 and m = 7 its level buffer 1.
+A READ of BIST_CTRL or of any other address returns 0. A WRITE to any other
+address, or to a read-only register, has no effect. A WRITE takes effect in the
+cycle in which it is decoded, so a READ sent after it sees its effect. Macros
+m = 0 to 5 of a stripe are its kernel macros, m = 6 its level buffer 0 and
+m = 7 its level buffer 1.
 
 A write of 1 to an ERROR bit does not clear it if its condition also holds
 in the cycle that the write takes effect. Bits 0 and 1 follow the active
-tables, so they read 1 again after a clear for as long as an illegal table
-is active. Bits 2 and 3 are set again by the next pixel that needs them.
+tables, and they show the tables that a frame strobe makes active no later
+than the cycle in which ``st_ready`` rises after that frame strobe. They
+therefore read 1 again after a clear for as long as an illegal table is
+active. Bits 2 and 3 are set again by the next pixel that needs them.
 
 .. list-table:: Stripe error bits
    :header-rows: 1
@@ -264,12 +271,13 @@ does not see them. A second COMMIT sent while one is pending is held the same
 way and is then taken by the following frame strobe, so two COMMITs in a row
 swap the buffers at two frames.
 
-STATUS[2] is high from the cycle after a COMMIT is decoded until the cycle
+STATUS[2] is high from the cycle after a COMMIT is decoded through the cycle
 after the frame strobe that takes it transfers. STATUS[3] is high from the
 second cycle after that frame strobe transfers until every stripe has loaded
-the first window of the frame, so a READ that transfers in the same cycle as
-the frame strobe, with no earlier word in the link FIFO, reads STATUS[3:2] as
-10.
+the first window of the frame, and it falls in the cycle in which ``st_ready``
+rises, unless a BIST run keeps ``st_ready`` low. A READ that transfers in the
+same cycle as the frame strobe, with no earlier word in the link FIFO,
+therefore reads STATUS[3:2] as 10.
 
 Reset clears every shadow and active table entry and the shift to 0, sets the
 shadow and active ceilings of every stream to 16383, and makes level buffer 0
@@ -304,11 +312,14 @@ write and a pixel's read of the same macro in one cycle are served write
 first, and the read follows in a later cycle. A pixel whose field word was
 first presented before the KERNEL packet that completes a word transferred
 used the old word. A pixel strobe that transfers 16 or more cycles after that
-packet transferred, when no word ahead of the packet was held, uses the new
-word. Any other pixel uses either the old or the new word, and which one is
-not specified, so the host rewrites kernels in use only between frames, or
-with unchanged contents. A write that meets a read delays that pixel by up to
-4 cycles (see Latency).
+packet transferred, when no word ahead of the packet was held, or 14 or more
+cycles after the packet was decoded, uses the new word. Any other pixel uses
+either the old or the new word, and which one is not specified, so the host
+rewrites kernels in use only between frames, or with unchanged contents. A
+kernel write to any macro that meets a pixel's read delays that pixel by up to
+4 cycles, and the delays of successive writes add. KERNEL packets of quarter 3
+decoded in every cycle therefore hold every pixel read, and ``st_ready``, for
+as long as they last (see Latency).
 
 Stripe timing
 -------------
@@ -323,7 +334,7 @@ A frame strobe starts line 0 of a frame at column 0. A line strobe starts the
 next line at column 0. A pixel strobe requests the field of the current column
 of the current line in all four stripes, then advances the column. The column
 stays at 959 and the line at 2159 once they reach them. A pixel strobe before
-the first frame strobe after reset uses line 0.
+the first frame strobe after reset uses line 0, starting at column 0.
 
 ``fs_stall`` acts on the field streams only. The strobes keep transferring
 under a stall until a stripe runs out of credits, because the pipeline after
@@ -369,10 +380,15 @@ the second cycle after it falls.
 Latency
 -------
 
-Without a stall and without a bank conflict, the field word of a pixel is first
-presented on its stream at most 20 cycles after the cycle in which the pixel
-strobe transferred. A bank conflict (an illegal table or a kernel write that
-meets the read) adds up to 4 cycles for each pixel it delays.
+Without a bank conflict, the field word of a pixel is first presented on its
+stream at most 20 cycles after the cycle in which the pixel strobe
+transferred, when ``fs_stall`` was low from 8 cycles before the strobe of the
+oldest pixel still in flight ahead of it on its stream (its own strobe, if
+none) until its word is first presented. A pixel strobed within 8 cycles after
+a stall, with no stall after it, takes up to 24 cycles. A bank conflict (an
+illegal table, or a kernel write to any macro that meets the read) delays its
+pixel and every pixel in flight behind it by up to 4 cycles each, and the
+delays of several conflicts add.
 
 Peak throughput is LANES/16 pixel strobes a cycle. With the normalization and
 any legal table, a frame in which every window straddles tiles sustains the
@@ -383,10 +399,16 @@ BIST
 
 Writing 1 to BIST_CTRL[0] starts a run. A write while a run is busy is
 ignored, and the run in progress goes on. From the second cycle after the
-start is decoded the spine admits no strobe. It then waits until the field
-word of every admitted pixel has transferred on its stream, runs March C- on
-all 32 macros in parallel and admits strobes again. A stall therefore delays
-the march for as long as it holds a word.
+start is decoded the spine admits no strobe. It then waits until every
+admitted strobe has left the request FIFOs (a frame or line mark once its
+window is loaded and its credit returned) and the field word of every
+admitted pixel has transferred on its stream, runs March C- on all 32 macros
+in parallel and admits strobes again. A stall that holds a presented word
+therefore delays the march until it ends. The wait does not see a word that a
+stall holds inside a stripe. If ``fs_stall`` is high in any cycle from the
+strobe of an admitted pixel until its word is first presented, the march can
+start before that word transfers, and the word then transfers during the run
+and is undefined.
 
 The march is {any w(D); up r(D) w(~D); up r(~D) w(D); down r(D) w(~D); down
 r(~D) w(D); any r(D)}, 10 operations an address, over 256 addresses, for
@@ -395,18 +417,21 @@ D1 to D6 repeat the patterns 01, 0011, 0000_1111, 8 zeros and 8 ones, 16 and
 16, 32 and 32 from bit 0, and D7 holds 64 zeros in bits 63 to 0 and 64 ones
 above them. A 64-bit macro takes the low 64 bits. A run takes 20,480 march
 cycles plus the drain, the enable pipeline and the settling of the fail
-flags, 20,523 cycles in all from the decode of the start when the streams are
-empty, and under 21,000 cycles with the drain of a stream that is not
+flags, 20,523 cycles in all from the decode of the start when no strobe is in
+flight, and under 21,000 cycles with the drain of a stream that is not
 stalled (20,529 in the bench's run ``test=bist``).
 
 BIST_FAIL holds, for each macro, whether any read of the last run differed from
 the expected word. It is cleared in the cycle after the start is decoded, so a
 READ right behind the start reads 0, and during the run it shows the fails
 found so far. STATUS[0] is high from the cycle after the start is decoded
-until the run ends, and STATUS[1] from the first run's end until reset.
+for exactly as many cycles as BIST_CYCLES reads after the run, while that is
+below 65,535, and ``st_ready`` rises in the cycle after STATUS[0] falls.
+STATUS[1] is high from the first run's end until reset.
 Field words that were not yet admitted when the run started are computed only
 after it. Every macro is overwritten, so the host loads kernels and a
-committed level set again before video resumes.
+committed level set again before video resumes. A run leaves the tile tables,
+the shift and the ceilings, shadow and active, as they were.
 
 While a run is busy, LEVEL, KERNEL and TABLE packets are held at the decoder
 (see Ordering), so the reload can be sent during the run and is written after
@@ -434,7 +459,9 @@ so the host sends every kernel word whole again.
 ``lk_ready``, ``st_ready``, ``lk_rsp_valid`` and ``fs_valid`` are low from the
 third cycle after ``rst_n`` falls until reset has ended at every register.
 ``lk_ready`` and ``st_ready`` rise at most 16 cycles after ``rst_n`` rises, and
-a transfer in their first high cycle is taken.
+a transfer in their first high cycle is taken. Counting the first cycle with
+``rst_n`` high as cycle 0, ``st_ready`` rises in cycle 13, once every stripe
+has loaded the window of line 0, and ``lk_ready`` in cycle 14.
 
 A pending COMMIT is lost in a reset, so the first frame strobe after it
 swaps nothing and buffer 0 stays the front buffer. A reset during a BIST run

@@ -98,15 +98,15 @@ Table rules
 ~~~~~~~~~~~
 
 A legal column table has C(x) from 0 to 4 and W(x) from 0 to 16, adjacent
-entries whose C differs by 0 or 1, and at least 4 zone columns between two
-changes of C (a change at x means C(x) differs from C(x-1)). A legal row table
-has adjacent entries whose R differs by 0 or 1 and at least 4 zone rows between
-two changes. With legal tables a window sees at most two tile columns and two
-tile rows. A stripe checks its active tables over the zone columns it uses,
-16S-2 to 16S+17, counting only changes between two columns of that range, and
-over every zone row. Both kernels a and b of every window zone are read,
-whatever the weight. Illegal tables give the same function as written above; they cost
-read cycles and set an error bit.
+entries whose C differs by 0 or 1, and x2 - x1 at least 4 for any two changes
+of C at x1 < x2 (a change at x means C(x) differs from C(x-1)). A legal row
+table has adjacent entries whose R differs by 0 or 1, and y2 - y1 at least 4
+for any two changes of R at y1 < y2. With legal tables a window sees at most
+two tile columns and two tile rows. A stripe checks its active tables over the
+zone columns it uses, 16S-2 to 16S+17, counting only changes between two
+columns of that range, and over every zone row. Both kernels a and b of every
+window zone are read, whatever the weight. Illegal tables give the same
+function as written above; they cost read cycles and set an error bit.
 
 Kernel storage
 ~~~~~~~~~~~~~~
@@ -296,15 +296,27 @@ The window moves by one zone column every 60 pixels. The next column is
 prefetched from the front level buffer, one word a zone row, while the current
 column is in use. The first window of the next line is loaded into the second
 window set during the current line, and the two sets swap when the line mark
-leaves the request FIFO. A line mark leaves only when that set is loaded, so a
-line strobe costs no cycle unless the line was shorter than the load. At a
-frame mark the level buffers swap if the spine decided so, the shadow tables
-become active, and the first window of the frame is loaded before the mark
-returns its credit. The spine admits no strobe after a frame strobe until
-every stripe has returned that credit, so the first pixel of a frame meets the
-latency limit. The same holds after a line strobe, which matters when a line
-carries fewer pixels than the load of the next window takes, as in vertical
-blanking.
+leaves the request FIFO. A line mark leaves only when that set is loaded, so
+the load costs no cycle unless the line was shorter than it. At a frame mark
+the level buffers swap if the spine decided so, the shadow tables become
+active, and the first window of the frame is loaded before the mark returns its
+credit. The spine admits no strobe after a frame strobe until every stripe has
+returned that credit, so the first pixel of a frame meets the latency limit.
+The same holds after a line strobe, which matters when a line carries fewer
+pixels than the load of the next window takes, as in vertical blanking. That
+wait is the cost of a line strobe. Between two full lines at the peak rate, the
+last pixel strobe of a line and the first of the next are 9 cycles apart at 8
+lanes, 8 at 9 lanes and 7 at 10 lanes, where two pixel strobes within a line
+at 8 lanes are 2 cycles apart.
+
+After reset every stripe first loads the window of line 0 into a window set
+and makes it active. The south head leaves reset as after a mark, with one
+credit of each stripe held back, and each stripe returns that credit as the
+last read of the load issues. ``st_ready`` therefore rises once every
+stripe's window has landed, and a pixel strobed in its first high cycle
+reaches the request FIFO after the swap. The link opens on the same condition
+a cycle after ``st_ready``, because a BIST start decoded before ``st_ready``
+first rose would hold it low for the whole run.
 
 Level sets and configuration during video
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -793,7 +805,7 @@ stay closed outside BIST (section Clock gates).
 March C- is 10 operations an address, 2,560 cycles for 256 addresses. The
 eight data backgrounds of the interface document take 20,480 cycles, and the
 drain, the enable pipeline and the compare latency add under 100, well inside
-the limit of 40,000 cycles. A run from empty streams takes 20,523 cycles on
+the limit of 40,000 cycles. A run with no strobe in flight takes 20,523 cycles on
 the RTL and on the final netlists (``make bist-demo``), and 20,529 in
 mid-traffic in the bench's run ``test=bist``.
 

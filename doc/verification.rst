@@ -112,6 +112,12 @@ between a reset and the first frame strobe that takes a COMMIT are checked
 against the model from the reset values of the tables and ceilings, although
 the receiver masks them.
 
+The bench asserts the 20-cycle latency on every word whose pixel was strobed
+more than 100 cycles after the last cycle with ``fs_stall`` high. A stall
+while the bench holds the block in reset does not count, and every reset
+forgets the last stall, since the reset clears the stall registers and the
+field return.
+
 ``make bench-lanes`` runs the same bench at 9 and 10 lanes.
 
 Results
@@ -233,9 +239,14 @@ twelve runs with the cases of this document.
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 changes no function. The bench and its vectors are those of
-release 1.2 and are not changed, and the ID register keeps version 2. On the
-release 1.3 RTL the figures at 8 lanes are those of release 1.2 in the bench
+Release 1.3 changes no function, and its ready outputs rise later after a
+reset, once every stripe has loaded its first window. The vectors are those
+of release 1.2, and the ID register keeps version 2. The bench counts no
+stall in reset, as the section Runs gives. With that bench every run passes at
+8, 9 and 10 lanes at commit c84c6bb, with pixel_latency_max 19, 19 and 18,
+where the three ``test=reset`` runs of the commit before it failed with 24,
+24 and 23 cycles (run record Latency after reset). On the release 1.3 RTL
+before that commit the figures at 8 lanes are those of release 1.2 in the bench
 of sign-off's run ``signoff_6`` (edge_peak_pct 99, edge_px_per_kcycle 1,992,
 pixel_latency_max 19, stall_hold_max 2 and bist_cycles 20,529), and all
 twelve runs pass at both levels. At the stripe level sign-off gives 100% of
