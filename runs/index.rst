@@ -498,6 +498,15 @@ stripes.
      - 0 (global route)
      - 0 (router)
      - not read
+   * - signoff_8
+     - 1c3172e
+     - sign-off, PASS at both levels
+     - +39.5 stripe, +54.3 top
+     - 0
+     - +9.6 stripe, +3.4 top (FF)
+     - 0 (global route)
+     - 0 (router), 0 (DRC)
+     - 5,669 stripe, 1,084 top
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
@@ -509,8 +518,8 @@ report, with the stripes as their timing views, except ``top_route_5`` to
 ``top_route_9`` and the ``signoff`` runs, which give sign-off's. The
 ``signoff`` runs are clean ``make signoff`` runs of both levels, and
 ``signoff_3`` is the run of record of release 1.1, ``signoff_5`` that of
-release 1.2 and ``signoff_6`` that of release 1.3, which failed at both
-levels. ``signoff_4`` failed the stripe's transition limit. The ``eco`` runs built
+release 1.2, and ``signoff_6``, ``signoff_7`` and ``signoff_8`` those of
+release 1.3. ``signoff_4`` failed the stripe's transition limit. The ``eco`` runs built
 the release 1.2 ECO on copies of the databases of ``signoff_3`` or, for
 ``eco_stripe_5``, of ``signoff_4``, with the
 flow's final report on extracted parasitics, and share the record titled ECO
@@ -523,8 +532,9 @@ the record of the project's own checks is titled Own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
 same database), ``stripe_routed.png`` and ``top_routed.png`` (the routed
-levels of ``signoff_6``, release 1.3), and ``stripe_routed_clock_gates.png``
+levels of ``signoff_8``, release 1.3), and ``stripe_routed_clock_gates.png``
 (the stripe's 41 clock gates, in green), drawn by ``make pictures``. The
 ``stripe_gates`` runs built the release 1.3 stripe in development build
 folders on 6 threads beside other runs; their records give their flow
-settings. The rebuild of releases 1.1 and 1.2 has a record of its own.
+settings. The rebuild of releases 1.1 and 1.2 has a record of its own, and the bench
+runs on the reset latency have the record titled Latency after reset.

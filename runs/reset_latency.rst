@@ -56,6 +56,10 @@ change.
      - 20,529
      - 20,529
 
+The same bench on the RTL of release 1.2 (commit 93d2069) at 8 lanes fails
+``test=reset`` on seeds 1 to 3 with 24 cycles, and ``test=workload`` passes
+with 19. The other runs were not run on it.
+
 The first cycles of the ready outputs were read by a copy of the bench that
 prints them, outside the repository. Coverage, mutants and the gate-level
 runs of the new RTL are read in the run of record that follows.
