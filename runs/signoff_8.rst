@@ -7,9 +7,7 @@ project's working folder so that ``lock`` is judged. It is the third run of
 record of release 1.3 and the first with the reset change of commit c84c6bb
 and the locked bench and limits that count no stall in reset and plan 24,000
 cells a stripe. It built both levels from the RTL by the flow, the top with
-its routed trial, and ran as one invocation from 18:49 UTC. Its last step, ``make
-power-target``, was still running when this record was written, and
-``make signoff`` had not printed its verdict.
+its routed trial, and ran as one invocation from 18:49 to 00:25 UTC.
 
 While the stripe was being built, sign-off's size check on the run's
 synthesized netlist, run in a copy outside the build, counted 34,213 cells
@@ -22,7 +20,8 @@ The run ended with::
 
    SIGNOFF PASS lsf_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS larch_lsf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   CLOCK REPORT FAIL top func slow (1 failed)
+   POWER TARGET FAIL: 0 of 4 targets passed; the before-and-after table is incomplete
+   MAKE SIGNOFF FAIL: clock-report power-target
 
 Stripe
 ------
@@ -73,8 +72,14 @@ and 52 chains, the four-state check, the SLVT share (7.7% of the stripe's
 41,367 final cells, 8.6% of the top's 7,554), the gate activity check and the
 BIST demonstration (20,523 cycles on the RTL and on the final netlists)
 passed. Sign-off's ``power_mw`` is 67.66 mW at the stripe and 274.68 mW at
-the top, against 71.39 and 289.67 mW in release 1.2. The power target's band
-runs had not finished, so the band figures are not read.
+the top, against 71.39 and 289.67 mW in release 1.2. The power target failed
+without judging a target::
+
+   FAIL stripe standard cells over the band: ... was not measured as release 1.2 was: workload ('test=workload,seed=1', 16937.5) against ('test=workload,seed=1', 16929.5)
+
+The reset change raises st_ready 7 cycles and lk_ready 8 cycles later, so the
+workload run is 8 ns longer than release 1.2's, and the power target compares only runs
+of the same workload.
 
 The clock report failed on one item::
 
@@ -129,8 +134,8 @@ its 10 ps, so ``make signoff`` fails on it, and the row in
 ``signoff/pending`` gives the figures. ``signoff run --release`` at the top
 was started while the top's run of record was still in its DRC and was
 stopped unfinished after 25 of its checks had passed, so it did not judge
-DRC, levels, goals and the record. The power target and the hand-off
-collection, the last steps of ``make signoff``, had not finished when this
-record was written. The BIST drain's blind spot for a word
+DRC, levels, goals and the record. The power target judged nothing, since the
+workload run is 8 ns longer than release 1.2's, and the hand-off collection
+after it passed. The BIST drain's blind spot for a word
 that a stall holds inside a stripe, found while the interface document was
 checked against the RTL, is not reached by the bench and is not changed.
