@@ -500,7 +500,8 @@ stripes.
      - not read
    * - signoff_8
      - 1c3172e
-     - sign-off, PASS at both levels
+     - sign-off PASS at both levels, make signoff FAIL (clock report,
+       power target)
      - +39.5 stripe, +54.3 top
      - 0
      - +9.6 stripe, +3.4 top (FF)

@@ -77,9 +77,9 @@ without judging a target::
 
    FAIL stripe standard cells over the band: ... was not measured as release 1.2 was: workload ('test=workload,seed=1', 16937.5) against ('test=workload,seed=1', 16929.5)
 
-The reset change raises st_ready 7 cycles and lk_ready 8 cycles later, so the
-workload run is 8 ns longer than release 1.2's, and the power target compares only runs
-of the same workload.
+The reset change raises ``st_ready`` 7 cycles and ``lk_ready`` 8 cycles later,
+so the workload run is 8 ns longer than release 1.2's, and the power target
+compares only runs of the same workload.
 
 The clock report failed on one item::
 
@@ -136,6 +136,6 @@ was started while the top's run of record was still in its DRC and was
 stopped unfinished after 25 of its checks had passed, so it did not judge
 DRC, levels, goals and the record. The power target judged nothing, since the
 workload run is 8 ns longer than release 1.2's, and the hand-off collection
-after it passed. The BIST drain's blind spot for a word
-that a stall holds inside a stripe, found while the interface document was
-checked against the RTL, is not reached by the bench and is not changed.
+after it passed. The BIST drain's blind spot for a word that a stall holds
+inside a stripe, found while the interface document was checked against the
+RTL, is not reached by the bench and is not changed.
