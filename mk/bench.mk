@@ -11,7 +11,8 @@ BENCH_SOURCES := tb/lsf_tb_pkg.sv tb/models/fakeram_array.sv tb/models/fakeram_2
 BENCH_CASES := $(wildcard tests/cases/*.hex)
 BENCH_RUNS := test=workload,seed=1 test=boundaries,seed=1 test=stall,seed=1 \
 	test=stall,seed=2 test=bist,seed=1 test=bist_fault,seed=1 test=bist_fault,seed=2 \
-	test=config,seed=1 test=reset,seed=1 test=reset,seed=2 test=reset,seed=3 test=edges,seed=1
+	test=config,seed=1 test=reset,seed=1 test=reset,seed=2 test=reset,seed=3 test=edges,seed=1 \
+	test=bist_stall,seed=1
 BENCH_LANES := 9 10
 
 # kit cells behind the clock wrappers, read from the installed kit

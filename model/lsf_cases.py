@@ -1250,8 +1250,51 @@ def run_edges():
     return run
 
 
+def run_bist_stall():
+    """BIST starts while fs_stall holds the words of four admitted pixels inside
+    the stripes, before any of them has reached the field return."""
+    run = Run("bist_stall", 9)
+    rng = np.random.default_rng(19)
+    run.check_id()
+
+    # Counting the cycle in which the first pixel strobe transfers as cycle 0, a
+    # pulse with delay d starts the stall in cycle d + 1, and the WRITE that
+    # follows an idle of n cycles after the fourth pixel transfers in cycle n + 3.
+    for delay, length in ((6, 200), (3, 200)):
+        configure(run, random_kernels(rng), random_levels(rng), dense_column_table(rng),
+                  dense_row_table(), shift_for(4095, 255))
+        run.go_to_line(100)
+        run.drain()
+        run.stall_pulse(delay, length)
+        run.pixels_to(4)
+        run.emit(CMD_IDLE, 6)
+        bist_behind_stall(run)
+
+    # the stall from two cycles after a line strobe, before the pixels transfer, until past the start
+    configure(run, random_kernels(rng), random_levels(rng), dense_column_table(rng),
+              dense_row_table(), shift_for(4095, 255))
+    run.go_to_line(100)
+    run.drain()
+    run.stall_pulse(1, 250, PULSE_ON_LINE)
+    run.line()
+    run.pixels_to(4)
+    run.emit(CMD_IDLE, 6)
+    bist_behind_stall(run)
+    return run
+
+
+def bist_behind_stall(run):
+    run.link(lsf.write_packet(lsf.REG_BIST_CTRL, 1))
+    run.model.bist()
+    run.emit(CMD_LINK_WAIT)
+    run.poll(lsf.REG_STATUS, 0x3, 0x2)
+    run.read(lsf.REG_BIST_CYCLES, 0, 0, READ_FIGURE_BIST)
+    run.read(lsf.REG_BIST_FAIL, 0xFFFFFFFF, 0)
+    run.drain()
+
+
 RUNS = [run_workload, run_boundaries, run_stall, run_bist, run_bist_fault, run_config,
-        run_reset, run_edges]
+        run_reset, run_edges, run_bist_stall]
 
 
 def main():

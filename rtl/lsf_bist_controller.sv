@@ -4,7 +4,7 @@ module lsf_bist_controller (
 
   input  logic start,
   input  logic pipeline_idle,
-  input  logic return_empty,
+  input  logic words_transferred,
   input  logic [31:0] bist_fail,
 
   output logic busy,
@@ -83,7 +83,7 @@ module lsf_bist_controller (
             wait_count <= 5'd0;
           end else if (wait_count != DRAIN_CYCLES) begin
             wait_count <= wait_count + 5'd1;
-          end else if (return_empty) begin
+          end else if (words_transferred) begin
             state <= ENABLE;
             bist_en <= 1'b1;
             wait_count <= 5'd0;

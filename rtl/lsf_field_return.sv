@@ -13,7 +13,8 @@ module lsf_field_return
   input  logic [3:0][FIELD_BITS-1:0] fo_data,
   output logic [3:0] fo_hold,
 
-  output logic return_empty
+  input  logic pixel_admitted,
+  output logic words_transferred
 );
 
   logic stall_q;
@@ -120,6 +121,33 @@ module lsf_field_return
     end
   end
 
-  assign return_empty = return_valid == 4'd0 && skid_empty == 4'hf && fs_valid == 4'd0;
+  // words in flight
+  // A word that the stall holds inside a stripe shows in no valid bit here, so
+  // each stream counts the admitted pixels against its transferred words. Six
+  // bits hold more words than the request FIFOs, the stripes' held stages and
+  // the skid buffers together.
+  logic [5:0] in_flight [4];
+  logic [3:0] word_transfer;
+  logic [3:0] stream_empty;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      word_transfer[s] = fs_valid[s] && !stall_q;
+      stream_empty[s] = in_flight[s] == 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!reset_n) begin
+        in_flight[s] <= 6'd0;
+      end else begin
+        in_flight[s] <= in_flight[s] + {5'd0, pixel_admitted} - {5'd0, word_transfer[s]};
+      end
+    end
+  end
+
+  assign words_transferred = stream_empty == 4'hf && return_valid == 4'd0 && skid_empty == 4'hf
+      && fs_valid == 4'd0;
 
 endmodule

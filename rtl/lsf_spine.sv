@@ -54,7 +54,8 @@ module lsf_spine
   logic swap_busy;
   logic commit_decode;
   logic pipeline_idle;
-  logic return_empty;
+  logic pixel_admitted;
+  logic words_transferred;
 
   logic register_write;
   logic [7:0] register_address;
@@ -140,7 +141,7 @@ module lsf_spine
     .reset_n(reset_n),
     .start(bist_start),
     .pipeline_idle(pipeline_idle),
-    .return_empty(return_empty),
+    .words_transferred(words_transferred),
     .bist_fail(bist_fail),
     .busy(bist_busy),
     .done(bist_done),
@@ -169,6 +170,7 @@ module lsf_spine
     .commit_pending(commit_pending),
     .swap_busy(swap_busy),
     .pipeline_idle(pipeline_idle),
+    .pixel_admitted(pixel_admitted),
     .stripes_loaded(stripes_loaded),
     .px_valid(px_valid),
     .px_frame(px_frame),
@@ -187,7 +189,8 @@ module lsf_spine
     .fo_valid(fo_valid),
     .fo_data(fo_data),
     .fo_hold(fo_hold),
-    .return_empty(return_empty)
+    .pixel_admitted(pixel_admitted),
+    .words_transferred(words_transferred)
   );
 
 endmodule

@@ -23,6 +23,7 @@ module lsf_stripe_sequencer
   output logic commit_pending,
   output logic swap_busy,
   output logic pipeline_idle,
+  output logic pixel_admitted,
   output logic stripes_loaded,
 
   output logic px_valid,
@@ -70,6 +71,7 @@ module lsf_stripe_sequencer
   assign transfer = ready_delayed && (frame_q || line_q || pixel_q);
   assign transfer_frame = ready_delayed && frame_q;
   assign transfer_line = ready_delayed && !frame_q && line_q;
+  assign pixel_admitted = ready_delayed && !frame_q && !line_q && pixel_q;
 
   // stripe requests
   always_ff @(posedge clk) begin

@@ -91,3 +91,11 @@ load_ff = 6
 [[goal]]
 figure = "power_mw"
 max = 289.67
+
+# The design's bench allows twelve runs, so the case of a BIST start behind a stall that holds words
+# inside the stripes runs as a bench of its own, with the same files.
+[[extra_bench]]
+top = "larch_lsf_tb"
+files = ["tb/lsf_tb_pkg.sv", "tb/models/fakeram_array.sv", "tb/models/fakeram_256x128.sv",
+         "tb/models/fakeram_256x64.sv", "tb/larch_lsf_tb.sv"]
+plusargs = ["+test=bist_stall +seed=1"]
