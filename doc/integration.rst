@@ -375,12 +375,10 @@ flight, 20.5 us at 1.0 GHz, against the limit of 40,000. The count is the same
 on the RTL and on the final netlists of both levels in ``make bist-demo``,
 which also shows one stuck read bit reported at its own macro alone. The
 bench's mid-traffic run (``test=bist``) counts 20,529. A
-receiver that holds ``fs_stall`` high delays the march for as long as a
-presented word waits. The march does not wait for a word that the stall
-holds inside a stripe, so the word of a pixel admitted before the start is
-undefined if ``fs_stall`` was high between its strobe and its presentation
-(interface document, section BIST). The reload takes about 6,800 cycles more
-at one link word a cycle. A reset during a run stops it and leaves every macro's contents undefined.
+receiver that holds ``fs_stall`` high delays the march for as long as it holds
+the word of an admitted pixel, inside a stripe or at the outputs (interface
+document, section BIST). The reload takes about 6,800 cycles more at one link
+word a cycle. A reset during a run stops it and leaves every macro's contents undefined.
 
 Views and corners
 -----------------

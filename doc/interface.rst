@@ -385,7 +385,8 @@ stream at most 20 cycles after the cycle in which the pixel strobe
 transferred, when ``fs_stall`` was low from 8 cycles before the strobe of the
 oldest pixel still in flight ahead of it on its stream (its own strobe, if
 none) until its word is first presented. A pixel strobed within 8 cycles after
-a stall, with no stall after it, takes up to 24 cycles. A bank conflict (an
+a stall, with no stall after it, takes up to 24 cycles at 8 lanes, 25 at 9
+lanes and 23 at 10 lanes. A bank conflict (an
 illegal table, or a kernel write to any macro that meets the read) delays its
 pixel and every pixel in flight behind it by up to 4 cycles each, and the
 delays of several conflicts add.
@@ -403,12 +404,10 @@ start is decoded the spine admits no strobe. It then waits until every
 admitted strobe has left the request FIFOs (a frame or line mark once its
 window is loaded and its credit returned) and the field word of every
 admitted pixel has transferred on its stream, runs March C- on all 32 macros
-in parallel and admits strobes again. A stall that holds a presented word
-therefore delays the march until it ends. The wait does not see a word that a
-stall holds inside a stripe. If ``fs_stall`` is high in any cycle from the
-strobe of an admitted pixel until its word is first presented, the march can
-start before that word transfers, and the word then transfers during the run
-and is undefined.
+in parallel and admits strobes again. A stall therefore delays the march for
+as long as it holds such a word, whether inside a stripe or at the outputs,
+and every admitted pixel's word is computed from the kernels and levels of
+before the run.
 
 The march is {any w(D); up r(D) w(~D); up r(~D) w(D); down r(D) w(~D); down
 r(~D) w(D); any r(D)}, 10 operations an address, over 256 addresses, for
@@ -459,9 +458,10 @@ so the host sends every kernel word whole again.
 ``lk_ready``, ``st_ready``, ``lk_rsp_valid`` and ``fs_valid`` are low from the
 third cycle after ``rst_n`` falls until reset has ended at every register.
 ``lk_ready`` and ``st_ready`` rise at most 16 cycles after ``rst_n`` rises, and
-a transfer in their first high cycle is taken. Counting the first cycle with
-``rst_n`` high as cycle 0, ``st_ready`` rises in cycle 13, once every stripe
-has loaded the window of line 0, and ``lk_ready`` in cycle 14.
+a transfer in their first high cycle is taken. Counting as cycle 0 the cycle
+whose closing edge of ``clk`` first samples ``rst_n`` high, ``st_ready`` is
+first high in cycle 14, once every stripe has loaded the window of line 0,
+and ``lk_ready`` in cycle 15.
 
 A pending COMMIT is lost in a reset, so the first frame strobe after it
 swaps nothing and buffer 0 stays the front buffer. A reset during a BIST run
@@ -745,6 +745,14 @@ that follow it. A run is named by its ``test`` plusarg.
        (BIST).
      - ``test=bist``, with a 150-cycle stall across the start and
        BIST_CYCLES checked to lie between 20,608 and 20,735
+   * - a BIST start while ``fs_stall`` holds admitted pixels' words inside
+       the stripes
+     - The march waits until those words have transferred, and they are
+       the words of the kernels and levels loaded before the run (BIST).
+     - ``test=bist_stall``, with four pixel strobes in cycles 0 to 3 and
+       the start's WRITE in cycle 9, under a 200-cycle stall from cycle 7,
+       then from cycle 4, then under a stall from before the strobes until
+       past the start
    * - strobes offered during a BIST run
      - They transfer after the run (BIST).
      - ``test=bist`` and ``test=bist_fault``

@@ -94,6 +94,14 @@ Runs
    * - ``test=edges``
      - Windows at the four panel edges and at the stripe boundaries, and a
        burst of pixels on every zone row under two row tables.
+   * - ``test=bist_stall``
+     - A BIST start while ``fs_stall`` holds the words of four admitted
+       pixels inside the stripes. The pixels are strobed in cycles 0 to 3 and
+       the start's WRITE transfers in cycle 9, under a 200-cycle stall from
+       cycle 7, then from cycle 4, and then under a stall from 2 cycles after
+       a line strobe, before the pixels, until past the start. Each block
+       checks the four pixels' words, reads BIST_CYCLES and BIST_FAIL and
+       loads kernels and levels again.
 
 Until a case writes a ceiling, every stream's ceiling is 16383, so the release
 1.1 parts of every run, and the whole of ``test=workload`` and
@@ -118,7 +126,10 @@ while the bench holds the block in reset does not count, and every reset
 forgets the last stall, since the reset clears the stall registers and the
 field return.
 
-``make bench-lanes`` runs the same bench at 9 and 10 lanes.
+``make bench-lanes`` runs the same bench at 9 and 10 lanes. Sign-off's bench
+of the design holds at most twelve runs, so ``test=bist_stall`` runs there as
+an extra bench of the same files, which counts for coverage and mutants and
+not at a release.
 
 Results
 -------
@@ -258,6 +269,34 @@ passes, with six branches left: lines 86 and 120 of
 ``rtl/lsf_bist_controller.sv`` and the same four of the configuration tables.
 The top reaches 99.8% of its lines and 98.4% of its branches in run
 ``signoff_6``.
+
+The BIST drain waits for every admitted pixel's word from commit a80f65b, and
+``test=bist_stall`` was added with it. On the RTL before that commit the run
+fails at every lane count, and after it all thirteen runs pass at 8, 9 and 10
+lanes. The other runs' figures do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``test=bist_stall``
+     - before a80f65b
+     - at a80f65b
+   * - words differing from the model, 8 lanes
+     - 8, in the first block
+     - 0
+   * - words differing, 9 and 10 lanes
+     - 12 and 12, in every block
+     - 0 and 0
+   * - BIST_CYCLES by block, 8 lanes
+     - 20,523, 20,720, 20,757
+     - 20,716, 20,720, 20,757
+   * - BIST_CYCLES by block, 9 lanes
+     - 20,523, 20,523, 20,523
+     - 20,716, 20,716, 20,753
+   * - BIST_CYCLES by block, 10 lanes
+     - 20,523, 20,523, 20,523
+     - 20,715, 20,715, 20,752
 
 Own checks
 ----------

@@ -63,3 +63,11 @@ with 19. The other runs were not run on it.
 The first cycles of the ready outputs were read by a copy of the bench that
 prints them, outside the repository. Coverage, mutants and the gate-level
 runs of the new RTL are read in the run of record that follows.
+
+The cycles in this record name the cycle whose closing edge sets the
+register, counting the first cycle with ``rst_n`` high as cycle 0. The
+interface document names the cycle in which an output is high, so each of
+these figures is one cycle later there. On that count ``st_ready`` is first
+high in cycle 14 and ``lk_ready`` in cycle 15 at commit c84c6bb, both in
+cycle 7 at commit 8463f4e, and the four pixels of the case above were strobed
+in cycles 7 to 10.
