@@ -154,7 +154,7 @@ Units
    * - field return
      - spine, south head
      - stall input register, one return register and skid FIFO for each
-       stream, output registers
+       stream, output registers, count of words in flight for each stream
    * - BIST controller
      - spine, north head
      - March C- engine over eight data backgrounds, drain and enable sequence,
@@ -805,7 +805,10 @@ stay closed outside BIST (section Clock gates).
 March C- is 10 operations an address, 2,560 cycles for 256 addresses. The
 eight data backgrounds of the interface document take 20,480 cycles, and the
 drain, the enable pipeline and the compare latency add under 100, well inside
-the limit of 40,000 cycles. A run with no strobe in flight takes 20,523 cycles on
+the limit of 40,000 cycles. The drain ends once the request FIFOs are empty,
+16 cycles have passed and, on every stream, the field return has counted a
+transferred word for each admitted pixel strobe. A word that the stall holds
+inside a stripe shows in that count alone, so the march waits for it. A run with no strobe in flight takes 20,523 cycles on
 the RTL and on the final netlists (``make bist-demo``), and 20,529 in
 mid-traffic in the bench's run ``test=bist``.
 
