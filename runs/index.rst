@@ -538,4 +538,6 @@ levels of ``signoff_8``, release 1.3), and ``stripe_routed_clock_gates.png``
 ``stripe_gates`` runs built the release 1.3 stripe in development build
 folders on 6 threads beside other runs; their records give their flow
 settings. The rebuild of releases 1.1 and 1.2 has a record of its own, and the bench
-runs on the reset latency have the record titled Latency after reset.
+runs on the reset latency have the record titled Latency after reset, and
+those on the BIST start behind a stall the record titled BIST drain behind a
+stall, bench runs.
