@@ -1,8 +1,12 @@
+# The flow does not run this stage. Run signoff_10 ran it at commit 3ee94a3 (make top-eco there), and
+# sign-off of the top then missed hold in shift at FF by 1.2 ps on the same path, so the layout of
+# record is that of run signoff_9, without it.
+#
 # The flat timing of both levels missed setup at SS by 1.5 ps from fs_stall into the field return's
-# stall register (run signoff_9), behind a hold buffer that the top's hold repair had sized against the
-# stripes' views. Flat hold on that path was 44.3 ps at FF. Each cell between the port and the register
-# is swapped from the R to the L flavor at the same size. The flavors share one layout, so no wire
-# moves and routing stays as it is.
+# stall register (run signoff_9), behind a hold buffer that the top's hold repair had inserted. Flat
+# hold on that path was 44.3 ps at FF in the function mode. Each cell between the port and the
+# register is swapped from the R to the L flavor at the same size. The flavors share one layout, so
+# no wire moves and routing stays as it is.
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
