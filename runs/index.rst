@@ -508,6 +508,26 @@ stripes.
      - 0 (global route)
      - 0 (router), 0 (DRC)
      - 5,669 stripe, 1,084 top
+   * - signoff_9
+     - 86f96ad
+     - sign-off PASS at both levels, make signoff FAIL (flat timing,
+       power target)
+     - +39.5 stripe, +34.7 top
+     - 0
+     - +9.6 stripe, +6.7 top (FF)
+     - 0 (global route)
+     - 0 (router), 0 (DRC)
+     - 5,669 stripe, 1,127 top
+   * - signoff_10
+     - 3ee94a3
+     - top sign-off FAIL (hold in shift at
+       FF), after the top's ECO stage
+     - +39.5 stripe, +45.0 top
+     - 0
+     - +9.6 stripe, -1.2 top (FF, shift)
+     - 0 (global route)
+     - 0 (router), 0 (DRC)
+     - 5,669 stripe, 1,127 top
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
@@ -517,10 +537,13 @@ the router's. From ``stripe_route_2`` on, a stripe run with sign-off gives
 sign-off's slack and the deck's DRC. The top's runs give the flow's final
 report, with the stripes as their timing views, except ``top_route_5`` to
 ``top_route_9`` and the ``signoff`` runs, which give sign-off's. The
-``signoff`` runs are clean ``make signoff`` runs of both levels, and
-``signoff_3`` is the run of record of release 1.1, ``signoff_5`` that of
-release 1.2, and ``signoff_6``, ``signoff_7`` and ``signoff_8`` those of
-release 1.3. ``signoff_4`` failed the stripe's transition limit. The ``eco`` runs built
+``signoff`` runs are clean ``make signoff`` runs of both levels, except
+``signoff_10``, which continued the build of ``signoff_9`` from the top's
+routed database through its new ECO stage. ``signoff_3`` is the run of
+record of release 1.1, ``signoff_5`` that of release 1.2, and ``signoff_6``
+to ``signoff_9`` those of release 1.3. ``signoff_10`` failed the top's hold
+in shift, and the ECO stage left the flow again.
+``signoff_4`` failed the stripe's transition limit. The ``eco`` runs built
 the release 1.2 ECO on copies of the databases of ``signoff_3`` or, for
 ``eco_stripe_5``, of ``signoff_4``, with the
 flow's final report on extracted parasitics, and share the record titled ECO
@@ -533,7 +556,8 @@ the record of the project's own checks is titled Own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
 same database), ``stripe_routed.png`` and ``top_routed.png`` (the routed
-levels of ``signoff_8``, release 1.3), and ``stripe_routed_clock_gates.png``
+levels of ``signoff_9`` and ``signoff_10``, whose layouts differ only in the
+flavor of two cells of the top, release 1.3), and ``stripe_routed_clock_gates.png``
 (the stripe's 41 clock gates, in green), drawn by ``make pictures``. The
 ``stripe_gates`` runs built the release 1.3 stripe in development build
 folders on 6 threads beside other runs; their records give their flow

@@ -5,19 +5,19 @@ larch_lsf,bench_edge_peak_pct,99
 larch_lsf,bench_edge_px_per_kcycle,1992
 larch_lsf,bench_pixel_latency_max,19
 larch_lsf,bench_stall_hold_max,2
-larch_lsf,cell_area_um2,1084.02
+larch_lsf,cell_area_um2,1126.83
 larch_lsf,core_area_um2,128423
 larch_lsf,die_area_um2,130003
 larch_lsf,excepted_endpoints,6
 larch_lsf,exceptions,16
-larch_lsf,hold_slack_ns,0.003428
+larch_lsf,hold_slack_ns,0.006716
 larch_lsf,max_delays_ns,1
 larch_lsf,period_ns,1
-larch_lsf,power_mw,274.682
-larch_lsf,setup_slack_ns,0.054257
-larch_lsf,synth_cells,6099
-larch_lsf,timed_endpoints,9151
-larch_lsf,wire_length_um,133882
+larch_lsf,power_mw,274.831
+larch_lsf,setup_slack_ns,0.034656
+larch_lsf,synth_cells,6268
+larch_lsf,timed_endpoints,9295
+larch_lsf,wire_length_um,140510
 lsf_stripe,bench_bist_cycles,20529
 lsf_stripe,bench_cycles,16936
 lsf_stripe,bench_edge_peak_pct,99
