@@ -273,7 +273,10 @@ The top reaches 99.8% of its lines and 98.4% of its branches in run
 The BIST drain waits for every admitted pixel's word from commit a80f65b, and
 ``test=bist_stall`` was added with it. On the RTL before that commit the run
 fails at every lane count, and after it all thirteen runs pass at 8, 9 and 10
-lanes. The other runs' figures do not change.
+lanes. The other runs' figures do not change. In run ``signoff_9`` the top
+reaches 99.8% of its lines and 98.7% of its branches with ``test=bist_stall``
+as the extra bench, and 98.4% of its branches by the design's bench alone,
+and the stripe's coverage and mutant figures are those of ``signoff_8``.
 
 .. list-table::
    :header-rows: 1
