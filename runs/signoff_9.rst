@@ -30,8 +30,9 @@ same build passed 29 checks, the record among them.
 Top
 ---
 
-The four 6-bit counters of the field return bring the top's synthesis from
-6,099 to 6,268 cells. The top's balance held 9 of its 11 port register taps
+The BIST drain change, four 6-bit counters in the field return and their
+strobe and drain logic, brings the top's synthesis from 6,099 to 6,268
+cells. The top's balance held 9 of its 11 port register taps
 at release 1.2's arrival with the routed trial's shifts, 5 of them stopping
 at it. Sign-off passed 29 checks::
 
