@@ -31,7 +31,7 @@ endef
 STRIPE := $(LSF_BUILD)/lsf_stripe
 TOP := $(LSF_BUILD)/larch_lsf
 
-.PHONY: test pictures stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-cts stripe-route stripe-eco stripe-gds stripe-views stripe-early-views stripe-check top-synth top-floorplan top-place top-cts top-route top-gds flow-ci clean-flow
+.PHONY: test pictures stripe-synth stripe-floorplan stripe-abstract stripe-place stripe-cts stripe-route stripe-eco stripe-gds stripe-views stripe-early-views stripe-check top-synth top-floorplan top-place top-cts top-route top-eco top-gds flow-ci clean-flow
 
 stripe-synth:
 	$(call orfs,lsf_stripe,synth)
@@ -122,7 +122,19 @@ top-cts: top-place
 top-route: top-cts
 	$(call orfs,larch_lsf,route)
 
-top-gds: top-route
+# The stall input's path is mended on the routed database, once for each new route, from a fresh copy
+# of the routed database as for the stripe.
+TOP_ECO := $(TOP)/results/6_1_eco.done
+top-eco: top-route
+	$(MAKE) $(TOP_ECO)
+
+$(TOP_ECO): $(TOP)/results/5_route.odb flow/larch_lsf/eco.tcl
+	rm -f $(TOP)/results/6_1_fill.odb
+	$(call orfs,larch_lsf,$(TOP)/results/6_1_fill.odb)
+	$(call orfs,larch_lsf,run RUN_SCRIPT=$(LSF_ROOT)/flow/larch_lsf/eco.tcl RUN_LOG_NAME_STEM=eco)
+	touch $@
+
+top-gds: top-eco
 	$(call orfs,larch_lsf,finish)
 
 # pictures of the routed levels for the run records; LAYOUT_HEATMAPS=1 adds density and congestion

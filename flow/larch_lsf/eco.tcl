@@ -1,12 +1,11 @@
-# The flow does not run this stage. Run signoff_10 ran it at commit 3ee94a3 (make top-eco there), and
-# sign-off of the top then missed hold in shift at FF by 1.2 ps on the same path, so the layout of
-# record is that of run signoff_9, without it.
-#
-# The flat timing of both levels missed setup at SS by 1.5 ps from fs_stall into the field return's
-# stall register (run signoff_9), behind a hold buffer that the top's hold repair had inserted. Flat
-# hold on that path was 44.3 ps at FF in the function mode. Each cell between the port and the
-# register is swapped from the R to the L flavor at the same size. The flavors share one layout, so
-# no wire moves and routing stays as it is.
+# The stall input's path to the field return's stall register must lie between two bounds. Hold in
+# shift at the fast corner needs about 55 ps, since the scan clock reaches that register about 47 ps
+# after the mean arrival of the top's registers. Setup in the flat design at the slow corner allows
+# about 170 ps, since the core clock reaches it about 130 ps before the mean arrival of all registers,
+# of which the stripes hold most. The top's hold repair inserts an RVT hold buffer of 103 ps at the slow
+# corner, which met the first bound and missed the second by 1.5 ps. The L flavor of the hold buffer
+# would miss the first bound instead, so the hold buffer keeps its flavor and the cells after it take
+# the L flavor at the same size. The flavors share one layout, so no wire moves.
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
@@ -25,20 +24,23 @@ set cells {}
 foreach point [get_property $path points] {
   set pin [get_property $point pin]
   if {[get_property $pin is_port]} continue
-  set cell [get_cells -of_objects $pin]
-  if {[get_full_name $cell] ni $cells && [get_full_name $pin] ne [get_full_name $register]} {
-    lappend cells [get_full_name $cell]
-  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {$cell ni $cells && [get_full_name $pin] ne [get_full_name $register]} { lappend cells $cell }
 }
 puts "stall input path: $cells"
 
+# cells after the hold buffer
+set hold_buffers [lsearch -all -glob [lmap cell $cells { get_property [get_cells $cell] ref_name }] HB*]
+if {[llength $hold_buffers] != 1} { error "eco: expected one hold buffer on the stall input's path, found [llength $hold_buffers]" }
 set swapped 0
-foreach name $cells {
+foreach name [lrange $cells [expr {[lindex $hold_buffers 0] + 1}] end] {
   set master [get_property [get_cells $name] ref_name]
   if {![regexp {^(\w+_ASAP7_75t_)R$} $master whole stem]} continue
   replace_cell [get_cells $name] ${stem}L
   puts "$name $master -> ${stem}L"
   incr swapped
 }
+if {$swapped == 0} { error "eco: no RVT cell after the hold buffer on the stall input's path" }
+report_checks -from [get_ports fs_stall] -to $register -path_delay max -format end
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "cells swapped: $swapped"
