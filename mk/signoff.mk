@@ -18,13 +18,19 @@ CLOCK_LEVELS ?= stripe top
 
 STA_SESSIONS = $(PYTHON) scripts/sta_sessions.py --jobs $(STA_JOBS)
 
-.PHONY: flat-timing memory-paths clock-report vt-share signoff top-development-inputs \
+.PHONY: flat-timing input-hold-paths memory-paths clock-report vt-share signoff top-development-inputs \
 	flat-timing-damaged memory-paths-damaged clock-report-damaged vt-share-damaged
 
 # both levels flat, in every mode at the slow and the fast corner; FLAT_LEVEL=stripe gives the stripe alone
 flat-timing:
 	$(STA_SESSIONS) --script scripts/flat_timing.tcl --check "FLAT TIMING" --level $(FLAT_LEVEL) \
 		--modes func bist shift --corners slow fast --out $(CHECKS)/flat_timing/$(FLAT_LEVEL) $(FLAT_OPTIONS)
+
+# A listing, not a check: each input port behind a hold buffer of the top, with its worst flat setup
+# and hold slack in every mode at the slow and the fast corner. It fails only where it cannot list.
+input-hold-paths:
+	$(STA_SESSIONS) --script scripts/input_hold_paths.tcl --check "INPUT HOLD PATHS" --level top \
+		--modes func bist shift --corners slow fast --out $(CHECKS)/input_hold_paths
 
 # slack into and out of every macro in the function, flat at the slow corner; MEMORY_LEVEL=stripe
 # gives the stripe alone

@@ -1,11 +1,12 @@
 # The stall input's path to the field return's stall register must lie between two bounds. Hold in
-# shift at the fast corner needs about 55 ps, since the scan clock reaches that register about 47 ps
-# after the mean arrival of the top's registers. Setup in the flat design at the slow corner allows
-# about 170 ps, since the core clock reaches it about 130 ps before the mean arrival of all registers,
-# of which the stripes hold most. The top's hold repair inserts an RVT hold buffer of 103 ps at the slow
-# corner, which met the first bound and missed the second by 1.5 ps. The L flavor of the hold buffer
-# would miss the first bound instead, so the hold buffer keeps its flavor and the cells after it take
-# the L flavor at the same size. The flavors share one layout, so no wire moves.
+# shift at the fast corner needs about 60 ps on it, since the scan clock reaches that register about
+# 47 ps after the mean arrival of the top's registers. Flat setup at the slow corner allows about
+# 170 ps, since the core clock reaches it about 130 ps before the mean arrival of all registers, most
+# of them in the stripes. The top's hold repair inserts an RVT hold buffer of 103 ps at the slow
+# corner, which meets the first bound and misses the second by 1.5 ps. The cells after the hold
+# buffer take the L flavor at the same size, which leaves about 8 ps of setup and 6 ps of hold. With
+# an L hold buffer as well, hold would miss by about 1 ps. The flavors share one layout, so no wire
+# moves.
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
