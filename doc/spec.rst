@@ -1095,6 +1095,16 @@ own registers. With four hold buffers from that margin, flat timing read
 -4.4 ps on the port (run ``signoff_1``). Its hold at FF is +12.0 ps in
 sign-off.
 
+Since release 1.3 the path is bounded from both sides. In shift mode the scan
+clock reaches the stall register about 47 ps after the top's own registers'
+mean at FF, so the path needs about 60 ps there, and in flat timing at SS the
+core clock reaches it about 130 ps before the mean of all registers, which
+leaves about 170 ps. The top's hold repair meets the first bound with an RVT
+hold buffer, and the top's ECO stage then makes the cell after that buffer
+LVT at the same size, so that the second holds as well. In run
+``signoff_11`` the path kept +7.7 ps of flat setup at SS and +6.0 ps of
+hold in shift at FF.
+
 Power and routing
 -----------------
 

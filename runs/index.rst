@@ -528,6 +528,25 @@ stripes.
      - 0 (global route)
      - 0 (router), 0 (DRC)
      - 5,669 stripe, 1,127 top
+   * - stall_eco_1
+     - 0173ec5
+     - top sign-off PASS after the top's ECO stage, in the build of
+       ``signoff_9``
+     - +43.9 top
+     - 0
+     - +6.0 top (FF, shift)
+     - 0 (global route)
+     - 0 (router), 0 (DRC)
+     - 1,127 top
+   * - signoff_11
+     - 0173ec5
+     - sign-off PASS at both levels, make signoff FAIL (power target)
+     - +39.5 stripe, +43.9 top
+     - 0
+     - +9.6 stripe, +6.0 top (FF, shift)
+     - 0 (global route)
+     - 0 (router), 0 (DRC)
+     - 5,669 stripe, 1,127 top
 
 Hold is shown before the clock tree and before hold repair, so its negative
 figures are expected at this stage. From the clock tree on, the runs load the
@@ -539,10 +558,12 @@ report, with the stripes as their timing views, except ``top_route_5`` to
 ``top_route_9`` and the ``signoff`` runs, which give sign-off's. The
 ``signoff`` runs are clean ``make signoff`` runs of both levels, except
 ``signoff_10``, which continued the build of ``signoff_9`` from the top's
-routed database through its new ECO stage. ``signoff_3`` is the run of
-record of release 1.1, ``signoff_5`` that of release 1.2, and ``signoff_6``
-to ``signoff_9`` those of release 1.3. ``signoff_10`` failed the top's hold
-in shift, and the ECO stage left the flow again.
+routed database through an ECO stage that made two cells LVT. ``signoff_3``
+is the run of record of release 1.1, ``signoff_5`` that of release 1.2, and
+``signoff_6`` to ``signoff_9`` and ``signoff_11`` those of release 1.3.
+``signoff_10`` failed the top's hold in shift. ``stall_eco_1`` continued the
+same build through the ECO stage of ``signoff_11``, which makes one cell
+LVT, and gave the top's sign-off, flat timing and clock report only.
 ``signoff_4`` failed the stripe's transition limit. The ``eco`` runs built
 the release 1.2 ECO on copies of the databases of ``signoff_3`` or, for
 ``eco_stripe_5``, of ``signoff_4``, with the
@@ -556,8 +577,7 @@ the record of the project's own checks is titled Own checks.
 Pictures: ``stripe_placed.png`` (cells of the placed stripe, pin edge on the
 west), ``stripe_placed_congestion.png`` (estimated routing congestion of the
 same database), ``stripe_routed.png`` and ``top_routed.png`` (the routed
-levels of ``signoff_9`` and ``signoff_10``, whose layouts differ only in the
-flavor of two cells of the top, release 1.3), and ``stripe_routed_clock_gates.png``
+levels of ``signoff_11``, release 1.3), and ``stripe_routed_clock_gates.png``
 (the stripe's 41 clock gates, in green), drawn by ``make pictures``. The
 ``stripe_gates`` runs built the release 1.3 stripe in development build
 folders on 6 threads beside other runs; their records give their flow

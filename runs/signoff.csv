@@ -10,11 +10,11 @@ larch_lsf,core_area_um2,128423
 larch_lsf,die_area_um2,130003
 larch_lsf,excepted_endpoints,6
 larch_lsf,exceptions,16
-larch_lsf,hold_slack_ns,0.006716
+larch_lsf,hold_slack_ns,0.006047
 larch_lsf,max_delays_ns,1
 larch_lsf,period_ns,1
 larch_lsf,power_mw,274.831
-larch_lsf,setup_slack_ns,0.034656
+larch_lsf,setup_slack_ns,0.043854
 larch_lsf,synth_cells,6268
 larch_lsf,timed_endpoints,9295
 larch_lsf,wire_length_um,140510
