@@ -19,7 +19,7 @@ CLOCK_LEVELS ?= stripe top
 STA_SESSIONS = $(PYTHON) scripts/sta_sessions.py --jobs $(STA_JOBS)
 
 .PHONY: flat-timing input-hold-paths memory-paths clock-report vt-share signoff top-development-inputs \
-	flat-timing-damaged memory-paths-damaged clock-report-damaged vt-share-damaged
+	flat-timing-damaged input-hold-paths-damaged memory-paths-damaged clock-report-damaged vt-share-damaged
 
 # both levels flat, in every mode at the slow and the fast corner; FLAT_LEVEL=stripe gives the stripe alone
 flat-timing:
@@ -108,6 +108,16 @@ flat-timing-damaged:
 	! LSF_STRIPE_SPEF=$(abspath $(DAMAGED))/lsf_stripe_half.spef $(STA_SESSIONS) \
 		--script scripts/flat_timing.tcl --check "FLAT TIMING" --level stripe --modes func --corners slow \
 		--out $(DAMAGED)/flat_timing_half
+
+# every hold buffer of the top renamed in its netlist and SPEF, so that the list finds none
+input-hold-paths-damaged:
+	mkdir -p $(DAMAGED)
+	sed -E 's/\bhold([0-9]+)\b/delay\1/g' $(LSF_TOP_NETLIST) > $(DAMAGED)/larch_lsf_no_hold.v
+	sed -E 's/\bhold([0-9]+)\b/delay\1/g' $(LSF_TOP_SPEF) > $(DAMAGED)/larch_lsf_no_hold.spef
+	! LSF_TOP_NETLIST=$(abspath $(DAMAGED))/larch_lsf_no_hold.v LSF_TOP_SPEF=$(abspath $(DAMAGED))/larch_lsf_no_hold.spef \
+		$(STA_SESSIONS) --script scripts/input_hold_paths.tcl --check "INPUT HOLD PATHS" --level top --modes func \
+		--corners slow --out $(DAMAGED)/input_hold_paths
+	grep -q "FAIL: no input port behind a hold buffer" $(DAMAGED)/input_hold_paths/input_hold_paths_top_func_slow.log
 
 # the first 256x64 macro deleted from the stripe's netlist
 memory-paths-damaged:

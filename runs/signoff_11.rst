@@ -116,5 +116,10 @@ stripe and 30 at the top, DRC and the record among them::
    SIGNOFF PASS lsf_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS larch_lsf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``make input-hold-paths`` was not run in this build. It ran on the
-same netlist and DEF in the build of ``stall_eco_1``.
+``make input-hold-paths`` is not part of ``make signoff``. It ran on the
+same netlist and DEF in the build of ``stall_eco_1``, and ``make
+input-hold-paths-damaged`` in this build afterwards failed the listing on a
+copy of the top's netlist and SPEF whose hold buffers were renamed::
+
+   FAIL: no input port behind a hold buffer of the top
+   INPUT HOLD PATHS FAIL top func slow (1 failed)
