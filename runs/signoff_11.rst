@@ -116,10 +116,18 @@ stripe and 30 at the top, DRC and the record among them::
    SIGNOFF PASS lsf_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS larch_lsf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``make input-hold-paths`` is not part of ``make signoff``. It ran on the
-same netlist and DEF in the build of ``stall_eco_1``, and ``make
-input-hold-paths-damaged`` in this build afterwards failed the listing on a
-copy of the top's netlist and SPEF whose hold buffers were renamed::
+``make input-hold-paths`` is not part of ``make signoff``. It ran in this
+build after the run and listed the same 73 ports as in ``stall_eco_1``, with
+the same figures. Its four lowest setups at SS in the function mode::
+
+   port             setup (ps)    hold (ps)  hold buffers
+   fs_stall                7.7         78.6  hold4326
+   st_line                43.9        160.9  hold4360
+   lk_data[57]            45.1        216.4  hold4304 hold4305
+   lk_data[56]            45.6        216.1  hold4315 hold4316
+
+``make input-hold-paths-damaged`` failed the listing on a copy of the top's
+netlist and SPEF whose hold buffers were renamed::
 
    FAIL: no input port behind a hold buffer of the top
    INPUT HOLD PATHS FAIL top func slow (1 failed)
